@@ -212,7 +212,7 @@ Stage budget
    * - scan flip-flop clock-to-output and setup
      - -108
      - 887
-   * - tiles-to-top skew and the longer unshared clock branch, on a path between the levels
+   * - tiles-to-top skew and the longer clock branch not common to both ends, on a path between the levels
      - -87
      - 800
 
