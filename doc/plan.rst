@@ -117,6 +117,8 @@ Each clock domain has its own reset, and what a reset of one domain alone does i
 It reaches every tile as a registered synchronous reset (the tile's ``rst_n``) with the same number of registers to every tile, because the ASAP7 library has no scan flip-flop with an asynchronous reset.
 ``ahb_hresetn`` is used directly as the fabric domain's synchronous reset, because the AHB system already releases it in step with HCLK and a synchronizer would make the slave miss the first transfer after reset.
 Only its copy into the core domain is synchronized.
+The fabric side sees the core reset through a synchronizer that is asserted asynchronously, so even a short core reset reaches it.
+After a core reset the core side executes a request only on a request edge seen after the request line was low, so no request from before the reset is executed.
 In ``test_mode`` both reset synchronizers are bypassed.
 
 Scan and clock gating
