@@ -272,8 +272,8 @@ module txdfe_control
   assign capture_disarm = commit & select_capture & data[5];
   assign capture_start = capture_armed & (!capture_trigger | frame_strobe);
 
-  // the count starts four below zero: the tile's enable and capture registers and three tree levels
-  // come before the memory registers, and the count then equals the sample that these registers take
+  // the count starts at minus four because the tile's enable and capture registers and the three tree levels
+  // lie between the start and the memory registers, which then take sample m while the count is m
   localparam logic [11:0] COUNT_START = 12'hFFC;
   localparam logic [11:0] COUNT_LAST_ENABLE = 12'(CAPTURE_SAMPLES - 1) + COUNT_START;
   localparam logic [11:0] COUNT_END = 12'(CAPTURE_SAMPLES);
