@@ -92,13 +92,13 @@ The read side pops one entry per cycle during a run.
 A run starts at an edge at which any of the following holds before the edge, with S the start level of the STREAM register:
 
 * the FIFOs hold S entries or more,
-* the oldest entry was written S-1 or more edges earlier,
+* the oldest entry was written S or more edges earlier (it has waited S-1 cycles),
 * the FIFOs hold a beat marked by ``s_axis_tlast``.
 
 The run pops an entry at that edge and at every following edge until the edge that pops the TLAST beat, and the run ends there.
 At an edge of a run at which the FIFOs are empty, the read register takes a zero sample with its valid flag low, and the sticky underflow bit is set.
 Outside a run the read register takes zero samples with the valid flag low.
-With S = 1 an entry is popped at the edge after it is written, so no entry waits more than S-1 = 2 cycles.
+With S = 1 an entry is popped at the edge after it is written, and with S = 3 at the third edge after it is written at the latest, so no entry waits more than two cycles.
 
 ``s_axis_tready`` is a registered output.
 It is low while the core domain is in reset, and it rises after the fourth edge that follows the release of ``core_rst_n`` (the reset synchronizer takes two edges, its distribution one, and TREADY its own register).
