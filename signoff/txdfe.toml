@@ -1,0 +1,5 @@
+include = "signoff/txdfe.limits.toml"
+design = "designs/txdfe.json"
+
+[[macro]]
+name = "fakeram_256x64"

@@ -1,0 +1,2 @@
+include = "signoff/txdfe_tile.limits.toml"
+design = "designs/txdfe_tile.json"
