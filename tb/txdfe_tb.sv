@@ -100,6 +100,8 @@ module txdfe_tb;
   // results
 
   string test_name = "workload";
+  int cycle = -1;
+  int slowest_access = 0;
   int errors = 0;
   int accesses = 0;
   int checked_codes = 0;
@@ -113,6 +115,8 @@ module txdfe_tb;
   task automatic finish();
     $display("summary: test %s, %0d rows, %0d DAC words and %0d accesses checked, %0d mismatches",
              test_name, rows_flags.size(), checked_codes, accesses, errors);
+    if (slowest_access > 0)
+      $display("summary: the slowest timed access took %0d core cycles", slowest_access);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -291,6 +295,7 @@ module txdfe_tb;
     logic [31:0] word;
     logic [63:0] wide;
     int cycle_of_word;
+    int count;
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -316,6 +321,15 @@ module txdfe_tb;
           rows_sync.push_back(sync);
           rows_data.push_back(data);
           rows_dac.push_back(dac);
+        end
+        "r": begin
+          void'($sscanf(line, "r %h %h %h", count, flags, sync));
+          for (int step = 0; step < count; step++) begin
+            rows_flags.push_back(flags);
+            rows_sync.push_back({sync[23], 15'(sync[22:8] + 15'(step)), sync[7:0]});
+            rows_data.push_back('0);
+            rows_dac.push_back('0);
+          end
         end
         "m": begin
           void'($sscanf(line, "m %h", word));
@@ -365,7 +379,6 @@ module txdfe_tb;
 
   // timeline
 
-  int cycle = -1;
   int ops_left = 0;
   int accepted_in_window = 0;
   int window_cycles = 0;
@@ -380,12 +393,16 @@ module txdfe_tb;
   endtask
 
   task automatic op_thread();
+    int issued;
     foreach (ops[index]) begin
       if (ops[index].preload)
         continue;
       while (cycle < ops[index].start)
         @(negedge core_clk);
+      issued = cycle;
       run_op(ops[index]);
+      if (cycle - issued > slowest_access)
+        slowest_access = cycle - issued;
       if (cycle > ops[index].deadline)
         fail($sformatf("the access to %h of cycle %0d ended at cycle %0d, after its deadline %0d; the vectors assume it",
                        ops[index].address, ops[index].start, cycle, ops[index].deadline));
@@ -794,19 +811,22 @@ module txdfe_tb;
     logic resp;
     logic [31:0] rdata;
     bit low_seen = 1'b0;
-    bit done = 1'b0;
     bus_take();
     ahb_start(1'b1, 3'b010, ADDR_STREAM);
     fork
-      begin
-        ahb_finish(32'h3, resp, rdata);
-        done = 1'b1;
-      end
+      ahb_finish(32'h3, resp, rdata);
       begin
         #(0.2 + offset);
         core_rst_n = 1'b0;
         #(width);
         core_rst_n = 1'b1;
+        repeat (8) begin
+          @(negedge core_clk);
+          if (!s_axis_tready)
+            low_seen = 1'b1;
+        end
+        if (!low_seen)
+          fail($sformatf("TREADY stayed high after a %0.2f ns core reset", width));
       end
     join
     bus_give();
