@@ -30,11 +30,17 @@ set_input_delay {*}$core -max 500 $stream_inputs
 set_input_delay {*}$core -min 0 $stream_inputs
 
 # broadcast inputs from the middle of the die
-# the configuration bus, capture enable, transmit enable and reset come from registers beside the middle channel,
+# the configuration bus, capture enable and transmit enable come from registers beside the middle channel,
 # up to 240 um from the outer tiles, so they keep 700 ps outside and the tile registers them at the pin
-set broadcast_inputs [get_ports {rst_n cfg_write cfg_addr[*] cfg_data[*] cfg_swap cap_enable tx_enable}]
+set broadcast_inputs [get_ports {cfg_write cfg_addr[*] cfg_data[*] cfg_swap cap_enable tx_enable}]
 set_input_delay {*}$core -max 700 $broadcast_inputs
 set_input_delay {*}$core -min 0 $broadcast_inputs
+
+# synchronous reset
+# The top keeps one reset register for each tile beside its rst_n pin, so the reset keeps 300 ps outside
+# and leaves the rest of the cycle to the tile's own fan-out to every register that it clears.
+set_input_delay {*}$core -max 300 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # DAC codes to the DAC output registers in the south strip
 set_output_delay {*}$core -max 500 [get_ports {dac_code[*]}]
