@@ -1,0 +1,101 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TXDFE_ROOT := $(CURDIR)
+
+# every tool runs on four threads, so that a rerun gives the same database
+THREADS := 4
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# cells that synthesis must not map to
+# DFFHQx4 has no scan twin. The platform's own list is repeated because the command line replaces it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-repair tile-check tile-early
+.PHONY: top-synth top-early
+
+# Run stage $(2) of level $(1), which writes $(3), with command $(4) when the content of inputs $(5) differs
+# from its last run. A stage's stamp is an input of the next, so a change upstream reruns everything below it.
+define stage
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@hash=$$(sha256sum $(5) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat build/$(1)/$(2).stamp 2>/dev/null)" ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f build/$(1)/$(2).stamp; \
+	  start=$$(date +%s); \
+	  echo "$(1) $(2): running, log in build/$(1)/logs/$(2).log"; \
+	  ( $(4) ) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }; \
+	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s" | tee build/$(1)/logs/$(2).time; \
+	  echo $$hash > build/$(1)/$(2).stamp; \
+	fi
+endef
+
+# tile
+TILE := build/txdfe_tile
+TILE_RTL := rtl/txdfe_pkg.sv $(filter-out rtl/txdfe_pkg.sv rtl/txdfe.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_ORFS := build/orfs/results/asap7/txdfe_tile/base
+TILE_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/txdfe_tile/config.mk WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+tile_stage = STAGE_INPUT=$(TILE)/$(1).odb STAGE_OUTPUT=$(TILE)/$(2).odb STAGE_REPORTS=$(TILE)/reports \
+  $(OPENROAD) flow/txdfe_tile/$(2).tcl
+
+tile: tile-check
+
+tile-synth:
+	$(call stage,txdfe_tile,synth,$(TILE)/synth.odb,\
+	  $(TILE_ORFS_MAKE) clean_synth synth && \
+	  cp $(TILE_ORFS)/1_synth.odb $(TILE)/synth.odb && \
+	  cp $(TILE_ORFS)/1_2_yosys.v $(TILE)/synth.v && \
+	  cp build/orfs/reports/asap7/txdfe_tile/base/synth_stat.txt $(TILE)/reports/synth_stat.txt,\
+	  $(TILE_RTL) flow/txdfe_tile/config.mk constraints/txdfe_tile_func.sdc)
+
+tile-floorplan: tile-synth
+	$(call stage,txdfe_tile,floorplan,$(TILE)/floorplan.odb,$(call tile_stage,synth,floorplan),\
+	  $(TILE)/synth.stamp flow/txdfe_tile/floorplan.tcl flow/txdfe_tile/outline.tcl)
+
+tile-pdn: tile-floorplan
+	$(call stage,txdfe_tile,pdn,$(TILE)/pdn.odb,$(call tile_stage,floorplan,pdn),\
+	  $(TILE)/floorplan.stamp flow/txdfe_tile/pdn.tcl flow/txdfe_tile/outline.tcl)
+
+tile-scan: tile-pdn
+	$(call stage,txdfe_tile,scan,$(TILE)/scan.odb,$(call tile_stage,pdn,scan),\
+	  $(TILE)/pdn.stamp flow/txdfe_tile/scan.tcl flow/txdfe_tile/outline.tcl)
+
+tile-place: tile-scan
+	$(call stage,txdfe_tile,place,$(TILE)/place.odb,$(call tile_stage,scan,place),\
+	  $(TILE)/scan.stamp flow/txdfe_tile/place.tcl flow/txdfe_tile/outline.tcl flow/libraries.tcl \
+	  constraints/txdfe_tile_func.sdc)
+
+tile-repair: tile-place
+	$(call stage,txdfe_tile,repair,$(TILE)/repair.odb,$(call tile_stage,place,repair),\
+	  $(TILE)/place.stamp flow/txdfe_tile/repair.tcl flow/libraries.tcl constraints/txdfe_tile_func.sdc)
+
+# floorplan and scan targets of the placed tile; this one always runs
+tile-check: tile-repair
+	DESIGN_ODB=$(TILE)/repair.odb CHECK_MODE=func $(OPENROAD) scripts/check_tile.tcl 2>&1 | tee $(TILE)/logs/check_func.log
+	DESIGN_ODB=$(TILE)/repair.odb CHECK_MODE=shift $(OPENROAD) scripts/check_tile.tcl 2>&1 | tee $(TILE)/logs/check_shift.log
+
+tile-early: tile-repair
+	signoff run signoff/txdfe_tile.toml --early $(TILE)/repair.odb
+
+# top, synthesized with the tile as a black box
+TOP := build/txdfe
+TOP_RTL := rtl/txdfe_pkg.sv $(filter-out rtl/txdfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_ORFS := build/orfs/results/asap7/txdfe/base
+TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/txdfe/config.mk WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+top-synth:
+	$(call stage,txdfe,synth,$(TOP)/synth.v,\
+	  $(TOP_ORFS_MAKE) clean_synth do-yosys-canonicalize do-yosys && \
+	  cp $(TOP_ORFS)/1_2_yosys.v $(TOP)/synth.v && \
+	  cp build/orfs/reports/asap7/txdfe/base/synth_stat.txt $(TOP)/reports/synth_stat.txt,\
+	  $(TOP_RTL) flow/txdfe/config.mk constraints/txdfe_func.sdc)
+
+top-early: top-synth
+	signoff run signoff/txdfe.toml --early $(TOP)/synth.v

@@ -1,0 +1,27 @@
+export DESIGN_NAME = txdfe
+export DESIGN_NICKNAME = txdfe
+export PLATFORM = asap7
+
+TXDFE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# sources
+# The tile is hardened on its own and stays a black box here, because flat synthesis would merge equal
+# registers across the eight tiles.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(TXDFE_ROOT)/rtl/txdfe_pkg.sv \
+                       $(filter-out $(TXDFE_ROOT)/rtl/txdfe_pkg.sv,$(sort $(wildcard $(TXDFE_ROOT)/rtl/*.sv)))
+export SYNTH_BLACKBOXES = txdfe_tile
+export SDC_FILE = $(TXDFE_ROOT)/constraints/txdfe_func.sdc
+
+# capture memory
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# synthesis, as for the tile
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_REPEATABLE_BUILD = 1
