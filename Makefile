@@ -35,7 +35,8 @@ endef
 
 # tile
 TILE := build/txdfe_tile
-TILE_RTL := rtl/txdfe_pkg.sv $(filter-out rtl/txdfe_pkg.sv rtl/txdfe.sv,$(sort $(wildcard rtl/*.sv)))
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
+TILE_RTL := $(call design_files,txdfe_tile)
 TILE_ORFS := build/orfs/results/asap7/txdfe_tile/base
 TILE_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/txdfe_tile/config.mk WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \
@@ -84,7 +85,7 @@ tile-early: tile-repair
 
 # top, synthesized with the tile as a black box
 TOP := build/txdfe
-TOP_RTL := rtl/txdfe_pkg.sv $(filter-out rtl/txdfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_RTL := $(call design_files,txdfe)
 TOP_ORFS := build/orfs/results/asap7/txdfe/base
 TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/txdfe/config.mk WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \

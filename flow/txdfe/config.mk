@@ -5,11 +5,10 @@ export PLATFORM = asap7
 TXDFE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 
 # sources
-# The tile is hardened on its own and stays a black box here, because flat synthesis would merge equal
+# The files are those of the design's sign-off description. The tile is hardened on its own and stays a black box here, because flat synthesis would merge equal
 # registers across the eight tiles.
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(TXDFE_ROOT)/rtl/txdfe_pkg.sv \
-                       $(filter-out $(TXDFE_ROOT)/rtl/txdfe_pkg.sv,$(sort $(wildcard $(TXDFE_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(addprefix $(TXDFE_ROOT)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(TXDFE_ROOT)/designs/txdfe.json))
 export SYNTH_BLACKBOXES = txdfe_tile
 export SDC_FILE = $(TXDFE_ROOT)/constraints/txdfe_func.sdc
 

@@ -5,10 +5,9 @@ export PLATFORM = asap7
 TXDFE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 
 # sources
-# The package comes first. The top's modules are read too but not elaborated, because slang starts from the tile.
+# the file list of the design's sign-off description, so that both read the same RTL
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(TXDFE_ROOT)/rtl/txdfe_pkg.sv \
-                       $(filter-out $(TXDFE_ROOT)/rtl/txdfe_pkg.sv $(TXDFE_ROOT)/rtl/txdfe.sv,$(sort $(wildcard $(TXDFE_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(addprefix $(TXDFE_ROOT)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(TXDFE_ROOT)/designs/txdfe_tile.json))
 export SDC_FILE = $(TXDFE_ROOT)/constraints/txdfe_tile_func.sdc
 
 # synthesis
