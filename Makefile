@@ -96,7 +96,7 @@ top-synth:
 	  $(TOP_ORFS_MAKE) clean_synth do-yosys-canonicalize do-yosys && \
 	  cp $(TOP_ORFS)/1_2_yosys.v $(TOP)/synth.v && \
 	  cp build/orfs/reports/asap7/txdfe/base/synth_stat.txt $(TOP)/reports/synth_stat.txt,\
-	  $(TOP_RTL) flow/txdfe/config.mk constraints/txdfe_func.sdc)
+	  $(TOP_RTL) flow/txdfe/config.mk flow/txdfe/canonicalize.tcl constraints/txdfe_func.sdc)
 
 top-early: top-synth
 	signoff run signoff/txdfe.toml --early $(TOP)/synth.v

@@ -24,3 +24,4 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_CANONICALIZE_TCL = $(TXDFE_ROOT)/flow/txdfe/canonicalize.tcl
