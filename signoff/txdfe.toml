@@ -3,3 +3,33 @@ design = "designs/txdfe.json"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# modes, one SDC each
+[[mode]]
+name = "func"
+sdc = ["constraints/txdfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txdfe_shift.sdc"]
+
+# the tile, hardened on its own; its views come from its own run once it is routed
+[[macro]]
+name = "txdfe_tile"
+
+# scan chain ends in operation, and every port at the shift rate
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]              # 30% of the shift period
+output_ns = [0.0, 3.0]
