@@ -54,6 +54,7 @@
       "+test=swap",
       "+test=capture",
       "+test=capture_now",
+      "+test=capture_chains",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=short_reset",

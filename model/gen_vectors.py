@@ -452,6 +452,30 @@ def capture_now(taps):
     return sc
 
 
+def capture_chains(taps):
+    sc = Scenario("capture_chains", taps, replicated=True)
+    sc.quiet_after = 40
+    rng = random.Random(19)
+    sc.tables = True
+    sc.enable(0, 0x00)
+    sc.enable(20, 0xFF)
+    sc.cursor = 30
+    for chain in range(CHAINS):
+        sc.op(Access(True, ADDR_CAPTURE, 0x18 | chain))
+        strobe = sc.cursor + 10
+        sc.strobes.add(strobe)
+        first = strobe + 5
+        for cycle in range(first - 14, first + 12):
+            sample = random_sample(rng, 0.95) if cycle % 4 else extreme_sample(rng)
+            sc.offer(cycle, [sample], last=cycle == first + 11)
+        sc.cursor = first + 2048 + 20
+        for index in range(16):
+            sc.op(Access(False, 0x8000 + 4 * index))
+    sc.op(Access(False, ADDR_STATUS))
+    sc.extend(sc.cursor + 10)
+    return sc
+
+
 def core_reset(taps):
     sc = Scenario("core_reset", taps, replicated=True)
     sc.quiet_after = 40
@@ -473,6 +497,9 @@ def core_reset(taps):
     # the first beat after reset is offered from the release on and taken at the first edge with TREADY high
     for cycle in range(360, 700):
         sc.offer(cycle, [random_sample(rng, 0.8)], last=cycle % 80 == 79)
+
+    # a reset of one cycle leaves older samples in the pipeline, and none of them may reach the DAC
+    sc.resets.add(600)
     sc.extend(720)
     return sc
 
@@ -608,7 +635,7 @@ def txen(taps):
     return sc
 
 
-SCENARIOS = [workload, swap, capture, capture_now, core_reset, fabric_reset, fifo, txen]
+SCENARIOS = [workload, swap, capture, capture_now, capture_chains, core_reset, fabric_reset, fifo, txen]
 
 
 def main():

@@ -951,7 +951,7 @@ module txdfe_tb;
     int release_row;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "workload", "swap", "capture", "core_reset", "fabric_reset", "fifo", "txen": begin
+      "workload", "swap", "capture", "capture_chains", "core_reset", "fabric_reset", "fifo", "txen": begin
         fork
           vector_test(test_name);
           if (test_name == "core_reset")
