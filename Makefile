@@ -81,7 +81,7 @@ tile-check: tile-repair
 	DESIGN_ODB=$(TILE)/repair.odb CHECK_MODE=shift $(OPENROAD) scripts/check_tile.tcl 2>&1 | tee $(TILE)/logs/check_shift.log
 
 tile-early: tile-repair
-	signoff run signoff/txdfe_tile.toml --early $(TILE)/repair.odb
+	signoff run signoff/txdfe_tile.toml --early $(TILE)/repair.odb --out build/signoff_early/txdfe_tile
 
 # top, synthesized with the tile as a black box
 TOP := build/txdfe
@@ -99,4 +99,4 @@ top-synth:
 	  $(TOP_RTL) flow/txdfe/config.mk flow/txdfe/canonicalize.tcl constraints/txdfe_func.sdc)
 
 top-early: top-synth
-	signoff run signoff/txdfe.toml --early $(TOP)/synth.v
+	signoff run signoff/txdfe.toml --early $(TOP)/synth.v --out build/signoff_early/txdfe

@@ -211,6 +211,7 @@ foreach inst [$block getInsts] {
   }
 }
 set grid_error [catch {check_power_grid -net VDD; check_power_grid -net VSS} message]
+if {!$grid_error} { set message "" }
 verdict supply [expr {![llength $unpowered] && !$grid_error}] \
   "[llength $unpowered] supply pins off their net [lrange $unpowered 0 4] $message"
 

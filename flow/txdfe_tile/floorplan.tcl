@@ -44,7 +44,7 @@ proc place_edge {names y} {
 }
 
 set north [edge_ports {scan_in* in_valid in_data* cfg_write cfg_swap cfg_addr* cfg_data* cap_enable cap_data* scan_en test_mode scan_out*}]
-set south [edge_ports {rst_n tx_enable {dac_code\[[0-4]\]} clk {dac_code\[[5-9]\]}}]
+set south [edge_ports {tx_enable {dac_code\[[0-4]\]} clk {dac_code\[[5-9]\]} rst_n}]
 place_edge $north $tile_height
 place_edge $south 0
 
