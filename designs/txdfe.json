@@ -78,7 +78,8 @@
   "spec": "doc/interface.rst",
   "model": "model/txdfe_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "txdfe_tile"
   ],
   "platform": "asap7",
   "flow": {
