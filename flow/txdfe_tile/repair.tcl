@@ -1,6 +1,12 @@
 read_db $::env(STAGE_INPUT)
 source $::env(TXDFE_ROOT)/flow/libraries.tcl
 read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_tile_func.sdc
+
+# scan enable left free
+# the functional SDC holds scan_en at 0, which hides its net from repair and the scan paths from hold repair,
+# so here it is an ordinary input and sign-off holds it by mode
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk_core 0 [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 estimate_parasitics -placement
@@ -23,7 +29,8 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-# reports
+# reports, in the functional mode again
+set_case_analysis 0 [get_ports scan_en]
 set reports $::env(STAGE_REPORTS)
 sta::redirect_file_begin $reports/repair_summary.rpt
 puts "setup at the slow corner, hold at the fast corner"
