@@ -10,14 +10,14 @@ THREADS := 4
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # cells that synthesis must not map to
-# DFFHQx4 has no scan twin. The platform's own list is repeated because the command line replaces it.
+# DFFHQx4 has no scan twin, and the platform's own list is repeated because the command line replaces it
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-repair tile-check tile-early
 .PHONY: top-synth top-early
 
-# Run stage $(2) of level $(1), which writes $(3), with command $(4) when the content of inputs $(5) differs
-# from its last run. A stage's stamp is an input of the next, so a change upstream reruns everything below it.
+# run stage $(2) of level $(1), which writes $(3), with command $(4) when the content of inputs $(5) differs
+# from its last run, and pass the stamp on as an input of the next stage, so a change reruns everything below it
 define stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@hash=$$(sha256sum $(5) | sha256sum | cut -d' ' -f1); \

@@ -72,21 +72,21 @@ set_output_delay {*}$fabric -max 1500 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
 
 # asynchronous core reset
-# core_rst_n only clears the core reset synchronizer, which releases it on core_clk.
-# The delay is referred to the core clock, bounded to one core period and kept out of hold, because the pin has no phase.
+# core_rst_n only reaches the asynchronous clears of the reset synchronizers that take it, so its delay is referred
+# to the core clock, bounded to one core period and kept out of hold, because the pin has no phase
 set_input_delay -clock clk_core 0 [get_ports core_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # fabric to core crossings
-# The request, address, command and write data are held stable while the request passes a two-stage synchronizer,
-# and the fabric reset reaches the core through its own synchronizer. Bounding every such path to one core period
-# keeps the held data ahead of the synchronized request, and the asynchronous clocks leave no hold relation to check.
+# the request, address, command and write data are held stable while the request passes a two-stage synchronizer,
+# and the fabric reset reaches the core through its own synchronizer, so a bound of one core period on every such
+# path keeps the held data ahead of the synchronized request, and the asynchronous clocks leave no hold to check
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # core to fabric crossings
-# The acknowledge and the core reset state pass two-stage synchronizers, and the response and read data are held
-# until the acknowledge is seen, so the same one core period bound applies.
+# the acknowledge and the core reset state pass two-stage synchronizers, and the response and read data are held
+# until the acknowledge is seen, so the same one core period bound applies
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

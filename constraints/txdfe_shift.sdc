@@ -63,8 +63,8 @@ set_output_delay {*}$fabric -max 3000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # fabric to core crossings
-# No scan chain crosses between the clocks, but the functional crossings stay in the netlist. They keep the
-# one core period bound of the functional mode, and the asynchronous clocks leave no hold relation to check.
+# no scan chain crosses between the clocks, but the functional crossings stay in the netlist and keep the
+# one core period bound of the functional mode, and the asynchronous clocks leave no hold to check
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 

@@ -37,8 +37,8 @@ set_input_delay {*}$core -max 700 $broadcast_inputs
 set_input_delay {*}$core -min 0 $broadcast_inputs
 
 # synchronous reset
-# The top keeps one reset register for each tile beside its rst_n pin, so the reset keeps 300 ps outside
-# and leaves the rest of the cycle to the tile's own fan-out to every register that it clears.
+# the top keeps one reset register for each tile beside its rst_n pin, so the reset keeps 300 ps outside
+# and leaves the rest of the cycle to the tile's own fan-out to every register that it clears
 set_input_delay {*}$core -max 300 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 

@@ -26,7 +26,7 @@ set south_ports {clk rst_n tx_enable dac_code*}
 set unscanned_pattern {sync.*stage1}
 
 # constraints
-# Every warning while the SDC is read is a name that matched nothing or a command that failed.
+# every warning while the SDC is read is a name that matched nothing or a command that failed
 sta::redirect_string_begin
 set read_error [catch {read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_tile_$mode.sdc} message]
 set sdc_output [sta::redirect_string_end]
@@ -40,8 +40,8 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
 set setup_output [sta::redirect_string_end]
 
 # OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift mode the registers
-# behind the clock gates are unclocked, and the scan inputs that they drive read as unconstrained. Those
-# endpoints are counted apart, and all others fail.
+# behind the clock gates are unclocked and the scan inputs that they drive read as unconstrained, and only
+# those endpoints are counted apart
 proc driver_through_buffers {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -124,7 +124,7 @@ verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% of %.0f um2 core, band %.0f to %.0f%%" $utilization $core_area $low $high]
 
 # keep-outs
-# The margin between core and die stays free of cells, so the top reaches the pins and tiles abut cleanly.
+# the margin between core and die stays free of cells, so the top reaches the pins and tiles abut cleanly
 set outside {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -228,7 +228,7 @@ set share [expr {100.0 * $slvt / max($cells, 1)}]
 verdict slvt [expr {$share <= $slvt_share_limit}] [format "%.1f%% of %d cells, limit %.0f%%" $share $cells $slvt_share_limit]
 
 # scan chains
-# Each chain is traced from scan_in through SI and QN, across any buffers that repair added, to scan_out.
+# each chain is traced from scan_in through SI and QN, across any buffers that repair added, to scan_out
 proc scan_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {

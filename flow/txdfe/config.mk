@@ -5,8 +5,8 @@ export PLATFORM = asap7
 TXDFE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 
 # sources
-# The files are those of the design's sign-off description. The tile is hardened on its own and stays a black box here, because flat synthesis would merge equal
-# registers across the eight tiles.
+# the files of the design's sign-off description, with the tile as a black box, because it is hardened on its own
+# and flat synthesis would merge equal registers across the eight tiles
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(TXDFE_ROOT)/,$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(TXDFE_ROOT)/designs/txdfe.json))
 export SYNTH_BLACKBOXES = txdfe_tile

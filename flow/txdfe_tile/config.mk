@@ -11,8 +11,8 @@ export VERILOG_FILES = $(addprefix $(TXDFE_ROOT)/,$(shell python3 -c 'import jso
 export SDC_FILE = $(TXDFE_ROOT)/constraints/txdfe_tile_func.sdc
 
 # synthesis
-# mapping at the slow corner with LVT first gives LVT flip-flops and clock buffers, and SLVT is kept for the
-# modulator loop. The stock adder map and ABC's own pre-mapping gave slow multipliers at this size.
+# mapping at the slow corner with LVT first gives LVT flip-flops and clock buffers, and SLVT is there for the
+# modulator loop, while the stock adder map and ABC's own pre-mapping give slow multipliers at this size
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =

@@ -12,8 +12,8 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # pins
-# Each edge takes its ports in the listed order, west to east, spread evenly on M5 tracks. The order follows
-# the top strip above and the DAC slices below, so the top's wires into the tile do not cross.
+# each edge takes its ports in the listed order from west to east, spread evenly on M5 tracks, in the order of
+# the top strip above and the DAC slices below, so the top's wires into the tile do not cross
 proc edge_ports {patterns} {
   set names {}
   foreach pattern $patterns {

@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6
-# The M6 straps are the tile's supply pins. The top's M7 straps cross them, so they run the full width.
+# the M6 straps are the tile's supply pins and run the full width, where the top's M7 straps cross them
 define_pdn_grid -name tile -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins

@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 global_placement -density $place_density -timing_driven -skip_io
 
 # scan chains
-# The flip-flops are split at the median x into a west and an east chain of equal length. Each chain runs south
-# through the west half of its flip-flops and back north through the east half, in bands of 5.4 um taken
-# alternately east and west, so that both of its ends stay near the scan pins on the north edge.
+# the flip-flops are split at the median x into a west and an east chain of equal length, and each chain runs
+# south through the west half of its flip-flops and back north through the east half, in bands of 5.4 um taken
+# alternately east and west, so that both of its ends stay near the scan pins on the north edge
 set band_height [expr {5.4 * [$block getDbUnitsPerMicron]}]
 
 proc serpentine {flops southward} {

@@ -4,9 +4,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # scan flip-flops
-# Every rising-edge flip-flop becomes the SDFH of the same drive and flavour, under the same name. The first
-# stages of synchronizers stay plain flip-flops, so that no chain shifts through them. The SDFH has two pins more,
-# which odb can't swap in place, so each flip-flop is rebuilt and reconnected.
+# every rising-edge flip-flop becomes the SDFH of the same drive and flavour under the same name, except the first
+# stages of synchronizers, so that no chain shifts through them
+# the SDFH has two pins more, which odb can't swap in place, so each flip-flop is rebuilt and reconnected
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept 0
