@@ -1,6 +1,7 @@
 """Writes the testbench's vector files into tests/cases/ from the reference model."""
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -631,8 +632,48 @@ def txen(taps):
                     signs[chain][rail] = -signs[chain][rail]
             beat.append(tuple(32767 if sign > 0 else -32768 for sign in signs[chain]))
         sc.offer(cycle, beat, last=cycle == 559)
-    sc.extend(580)
+
+    # then draws chosen to overload as many rails as they can
+    overload(sc, 580, 740)
+    sc.extend(760)
     return sc
+
+
+def overload(sc, start, end, chunk=16, tries=40):
+    """Offers full-scale beats from start to end, chunk by chunk, each chunk the draw that overloads most new rails.
+
+    A chunk's beats decide the codes of the chunk's own span shifted by the 12-edge latency, so a draw is judged
+    on those edges alone, with idle inputs behind it.
+    """
+    rng = random.Random(20)
+    sc.extend(start)
+    model = Run(sc, late=False).model
+    seen = set()
+    for first in range(start, end, chunk):
+        best = None
+        for _ in range(tries):
+            beats = []
+            for _ in range(chunk):
+                beats.append([(rng.choice((-32768, 32767)), rng.choice((-32768, 32767))) for _ in range(CHAINS)])
+            trial = copy.deepcopy(model)
+            found = set()
+            for step in range(chunk + 12):
+                if step == 12:
+                    for chain, shapers in enumerate(trial.shapers):
+                        for shaper in shapers:
+                            shaper.overloads = set()
+                valid = step < chunk
+                trial.step(Inputs(int(valid), beat_of(beats[step]) if valid else 0, 0, sc.sync(first + step)))
+            for chain, shapers in enumerate(trial.shapers):
+                for rail, shaper in enumerate(shapers):
+                    found |= {(chain, rail, kind) for kind in shaper.overloads}
+            if best is None or len(found - seen) > len(best[1] - seen):
+                best = (beats, found)
+        seen |= best[1]
+        for step, beat in enumerate(best[0]):
+            sc.offer(first + step, beat, last=first + step == end - 1)
+            model.step(Inputs(1, beat_of(beat), 0, sc.sync(first + step)))
+    return seen
 
 
 SCENARIOS = [workload, swap, capture, capture_now, capture_chains, core_reset, fabric_reset, fifo, txen]

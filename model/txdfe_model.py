@@ -71,6 +71,7 @@ def predistort(history, gains):
 class NoiseShaper:
     def __init__(self):
         self.errors = [0, 0, 0, 0]
+        self.overloads = set()
 
     def clear(self):
         self.errors = [0, 0, 0, 0]
@@ -79,12 +80,20 @@ class NoiseShaper:
         e1, e2, e3, e4 = self.errors
         v = u + 4 * e1 - 6 * e2 + 4 * e3 - e4
         assert abs(v) < 1 << 18
-        code = clamp(((v + 2048) >> 12) + 16, 0, 31)
+        decision = ((v + 2048) >> 12) + 16
+        code = clamp(decision, 0, 31)
         level = table[code]
         if level is None:
             raise ValueError(f"DAC-level entry {code} was never loaded")
-        error = clamp(v - 4096 * (code - 16) - 8 * level, -8192, 8191)
+        residue = v - 4096 * (code - 16) - 8 * level
+        error = clamp(residue, -8192, 8191)
         self.errors = [error, e1, e2, e3]
+
+        # saturations seen, for tests that must reach them
+        if decision != code:
+            self.overloads.add("code high" if decision > code else "code low")
+        if residue != error:
+            self.overloads.add("residue high" if residue > error else "residue low")
         return code
 
 
