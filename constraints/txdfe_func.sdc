@@ -85,6 +85,10 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
+# ahb_hresetn also clears the core's copy of the fabric reset directly, and its 1.5 ns outside the macro
+# comes on top of the one core period inside
+set_max_delay 2611 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk_core]
+
 # core to fabric crossings
 # the acknowledge and the core reset state pass two-stage synchronizers, and the response and read data are held
 # until the acknowledge is seen, so the same one core period bound applies

@@ -68,6 +68,11 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
+# each reset pin also clears the other domain's copy of its reset directly, and its 3 ns outside the macro
+# comes on top of the one core period inside
+set_max_delay 4111 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk_core]
+set_max_delay 4111 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks clk_fabric]
+
 # core to fabric crossings
 # the acknowledge, response and read data keep the same bound, and hold is left out for the same reason
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
