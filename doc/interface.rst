@@ -327,7 +327,8 @@ Resets
 Each clock domain has its own reset, and a reset of one domain alone leaves no half-finished transfer.
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer on ``core_clk``.
-While it is asserted, and until the fourth edge after its release, TREADY is low, the FIFOs are empty, ``dac_code`` holds the idle code 16 in every rail, ``sync_out`` is zero, and every control register, the swap and capture states, the active banks (bank 0) and the capture timestamp take their reset values.
+The outputs are registered behind the distributed reset, so TREADY is low from the first edge after the assertion and ``dac_code`` and ``sync_out`` take their reset values from the second.
+From then until the fourth edge after the release, TREADY is low, the FIFOs are empty, ``dac_code`` holds the idle code 16 in every rail, ``sync_out`` is zero, and every control register, the swap and capture states, the active banks (bank 0) and the capture timestamp take their reset values.
 Tables and capture memory keep their contents.
 An AHB access while the core domain is in reset ends with ERROR.
 An access that is pending when the core domain enters reset ends with ERROR, and a table write among them may or may not have been written.

@@ -1,7 +1,7 @@
 package txdfe_pkg;
 
   // sizing
-  parameter int TAPS = 2;
+  parameter int TAPS = 3;
   parameter int CHAINS = 8;
 
   // sample and code words

@@ -544,15 +544,23 @@ module txdfe_tb;
 
   // capture read-back
 
+  // both words of every sample whose bits 2:0 equal its bits 5:3, which
+  // reaches every SRAM and drives every address bit both ways in an eighth
+  // of the time of a full read
   task automatic read_capture_all();
     logic [31:0] value;
+    int words;
+    words = 0;
     for (int index = 0; index < capture_words.size(); index++) begin
+      if ((index / 2) % 8 != (index / 16) % 8)
+        continue;
       read_value(ADDR_CAPTURE_MEM + 16'(4 * index), value);
+      words++;
       if (value !== capture_words[index])
         fail($sformatf("capture word %0d (sample %0d, %s): expected %h, got %h", index, index / 2,
                        index % 2 ? "output" : "input", capture_words[index], value));
     end
-    $display("capture: %0d words read back", capture_words.size());
+    $display("capture: %0d of %0d words read back", words, capture_words.size());
   endtask
 
   task automatic read_capture_window();
