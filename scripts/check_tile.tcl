@@ -18,6 +18,8 @@ proc um {value} {
 }
 
 # targets
+# the outline puts the scan-inserted tile with its taps at 52% of the core and keeps 12% for the clock tree and
+# repair, so a placed and repaired tile lies between 50% and 60%, and the final tile reaches about 58%
 set utilization_band {50.0 60.0}
 set top_layer M6
 set slvt_share_limit 35.0
