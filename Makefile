@@ -13,6 +13,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 # DFFHQx4 has no scan twin, and the platform's own list is repeated because the command line replaces it
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+.PHONY: test
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-repair tile-check tile-early
 .PHONY: top-synth top-early
 
@@ -100,3 +101,7 @@ top-synth:
 
 top-early: top-synth
 	signoff run signoff/txdfe.toml --early $(TOP)/synth.v --out build/signoff_early/txdfe
+
+# the project's test command, as CI runs it
+test:
+	scripts/run_tests.sh

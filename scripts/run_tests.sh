@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# the project's test command (make test): each check runs, is counted, and a failure fails the whole
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# a sign-off run passes here only with the verdict that its scope allows
+verdict() {
+  local expected=$1
+  shift
+  signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -qx "SIGNOFF $expected"
+}
+
+# specification model
+check model python3 -m pytest -q tests
+
+# locked limits
+check lock signoff lock
+
+# function at both levels
+check tile-function verdict PARTIAL signoff/txdfe_tile.toml --only lock,design,bench --out $out/txdfe_tile-function
+check top-function verdict PARTIAL signoff/txdfe.toml --only lock,design,bench --out $out/txdfe-function
+check top-mutants verdict PARTIAL signoff/txdfe.toml --only mutants --out $out/txdfe-mutants
+
+# tile flow through placement, then its floorplan and scan targets
+check tile-place make tile-place
+check tile-check make tile-check
+check tile-early verdict PARTIAL signoff/txdfe_tile.toml --early build/txdfe_tile/repair.odb --out $out/txdfe_tile-early
+
+# top constraints on its synthesized netlist
+check top-synth make top-synth
+check top-early verdict PARTIAL signoff/txdfe.toml --early build/txdfe/synth.v --out $out/txdfe-early
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
