@@ -30,7 +30,7 @@ A tile therefore never knows its own chain number, and the top decodes addresses
      - once (the macro)
      - stream input and alignment FIFOs, control unit and clock-domain crossing, capture controller and memory, sync register, DAC output registers, clock and reset distribution
 
-The number of memory taps ``TAPS`` (1 to 3, planned 2) is a parameter of the package ``txdfe_pkg`` with a default value, because a hardened block is instantiated without a parameter override.
+The number of memory taps ``TAPS`` (1 to 3, planned 2, set to 3 from the first synthesis) is a parameter of the package ``txdfe_pkg`` with a default value, because a hardened block is instantiated without a parameter override.
 Each tap adds two gain tables of 16 complex entries (768 flip-flops) and four multipliers to every tile, so ``TAPS`` sets the tile's size.
 
 Flat synthesis would merge equal registers across tiles, so the tile is synthesized and hardened on its own.
@@ -130,7 +130,7 @@ The fabric domain has a chain of its own (``scan_in[16]`` to ``scan_out[16]``), 
 
 Clock gates are the ASAP7 ``ICGx*`` cells behind the wrapper module ``txdfe_clock_gate``, with the test enable driven by ``scan_en``.
 They gate every table entry, the FIFO entries and the capture path.
-With ``TAPS`` = 2 a tile has 64 gain entries and 64 DAC-level entries, so 128 clock gates.
+With ``TAPS`` = 3 a tile has 96 gain entries and 64 DAC-level entries, so 160 clock gates.
 
 Memories
 ^^^^^^^^
@@ -288,7 +288,10 @@ macro cells                about 220,000
 Cells and TAPS
 ^^^^^^^^^^^^^^
 
-The figures come from the plan until the first synthesis is run, and the first synthesis row is filled from that run.
+The first synthesis (OpenROAD-flow-scripts, Yosys with ``-noabc``, the WC corner) gave 18,410 cells a tile at ``TAPS`` = 2.
+Three taps come nearest the planned 26,000 cells, so ``TAPS`` is 3.
+The placed tile adds tap cells and repair buffers, and the macro then holds about 223,000 cells.
+The top's count includes its eight SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -302,10 +305,18 @@ The figures come from the plan until the first synthesis is run, and the first s
      - 26,000
      - 12,000
      - 2
-   * - first synthesis
-     - not yet run
-     - not yet run
-     - not yet run
+   * - first synthesis, commit c6f17ff
+     - 18,410
+     - not counted
+     - 2
+   * - synthesis, commit 5d676b7
+     - 25,182
+     - 8,164
+     - 3
+   * - tile placed and repaired, commit 661a95f
+     - 26,855
+     - not yet placed
+     - 3
 
 Derivations
 -----------
@@ -449,6 +460,25 @@ height, 47 + 107 + 6                160 um
 ==================================  ==================
 
 The channel width stays well below the 12 um limit, and the tile's height is rounded to whole rows of 0.27 um.
+
+The synthesis at ``TAPS`` = 3 replaces the estimate.
+It gave 25,182 cells, 3,370.6 um2 and 3,866 flip-flops, and the outline follows from it by the same steps.
+
+=====================================================  ============
+Item                                                   Synthesis
+=====================================================  ============
+synthesized area                                       3,370.6 um2
+scan swap, 3,866 flip-flops from 0.2916 to 0.3645 um2  +281.8 um2
+tap cells, 1,361 of 0.029 um2                          +39.7 um2
+scan-inserted area                                     3,692 um2
+with 12% for clock tree and repair                     4,136 um2
+tile core at 58% utilization                           7,130 um2
+tile, 1,121 sites by 461 rows                          60.534 um x 124.47 um
+width, 8 x 60.534 + 7 x 6 + 2 x 3                      532 um
+height, 47 + 124.47 + 6                                177 um
+=====================================================  ============
+
+The placed and repaired tile fills 52.6% of its core before the clock tree is built.
 
 References
 ----------
