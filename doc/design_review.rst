@@ -21,22 +21,22 @@ First review
      - The control and status registers were on the fabric clock. Firmware changes the capture chain from 3 to 4 and arms in one write, and a core edge inside the fabric edge's window sees chain 7 or 0 with arm set. A one-cycle underflow pulse is seen by the fabric clock only about one time in three.
      - serious
      - Every access crosses to the core domain through one request and acknowledge handshake. All control and status registers live in the core domain, and the fabric side keeps only the handshake and the synchronized reset state.
-     - ``test=capture``, ``test=stream``, sign-off crossing run
+     - ``test=capture``, ``test=fifo``; the sign-off crossing check has not run yet
    * - R2
      - Start level 2, beat A accepted at edge 0, TVALID low for 20 cycles, beat B accepted at edge 21. A is popped at edge 23 and its code leaves 33 cycles after acceptance. A beat at the end of a short burst could be stranded, and an underflow could not be told from the end of a burst.
      - serious
      - ``s_axis_tlast`` is added. A run starts at the start level, when the oldest entry has waited the start level less one cycles, or on a TLAST beat, and ends when the TLAST beat is popped. An empty FIFO during a run is an underflow, and no entry waits more than two cycles.
-     - ``test=stream``
+     - ``test=fifo``, ``test=workload``
    * - R3
      - Start level 4 with TVALID held high. The fourth write fills the FIFO while a fifth beat waits in the input register, TREADY drops for two cycles and the occupancy settles at 2, so a later two-cycle gap underflows where level 3 would not.
      - minor
      - The start level is 1 to 3, and TREADY drops only when the FIFOs are full with no pop due.
-     - ``test=stream``
+     - ``test=fifo``
    * - R4
      - ``ahb_hresetn`` was released through a two-stage synchronizer. HRESETn rises at HCLK edge h0, the master drives a NONSEQ write at h1, and the slave's address phase is still in reset at h2, so the write is dropped with OKAY.
      - serious
      - ``ahb_hresetn`` is used directly as the fabric domain's synchronous reset, since AHB releases it in step with HCLK. Only its copy into the core domain is synchronized.
-     - ``test=reset``
+     - ``test=fabric_reset``
    * - R5
      - Firmware adapts chain 3, writes its shadow bank and swaps. The swap of all eight tiles switches the other seven chains to shadow banks with stale or unwritten gains.
      - minor
@@ -46,27 +46,27 @@ First review
      - A swap waits for a frame strobe while transmission is idle, and every later gain write ends with ERROR until a core reset.
      - minor
      - A waiting swap can be cancelled, and its pending state can be read.
-     - ``test=swap``, ``test=errors``
+     - ``test=swap``, ``test=collide``
    * - R7
      - The plan gave a stage about 1.0 ns and the modulator loop 0.6 ns. A stage with scan flip-flops has (1,111 - 33 - 33) / 1.05 - 108 = 887 ps, and the loop chained from x1 RVT cells at SS takes 223 + 174 + 230 + 227 + 172 = 1,027 ps.
      - serious
      - The stage budget is 0.88 ns, and 0.8 ns between the levels. The loop is built from LVT and SLVT cells (0.75 ns chained in LVT), with only the newest error term inside it and its structure set in the RTL.
-     - tile synthesis run, sign-off timing run
+     - tile placement run (loop slack +202 ps at SS, commit 661a95f); the sign-off timing run has not run yet
    * - R8
      - With RVT cells, 444 um from the south-west pin to a tile's clock pin takes 270 to 290 ps, and a tile tree for about 3,100 flip-flops behind 128 clock gates about 300 ps, so with the 5% derate the insertion reaches 600 to 620 ps against 600.
      - serious
      - Flip-flops and clock buffers are LVT at both levels. The insertion is split 300 ps outside the tile, 250 ps inside and 50 ps spare.
-     - clock tree run, sign-off timing run, flat timing run
+     - clock tree and flat timing runs, not built yet
    * - R9
      - The tile was sized from its synthesized area at 58%. 26,000 cells at 0.105 um2 give 2,730 um2 and a 4,700 um2 outline, and the scan swap of about 3,100 flip-flops (0.29 to 0.36 um2) and the taps fill it to about 64% before clock tree and repair. The width sum was also wrong (8 x 48 + 7 x 12 = 468 um, not 450).
      - serious
-     - The outline is sized from the scan-inserted area with taps and a 12% allowance for clock tree and repair, about 54 um by 107 um a tile and a die of about 480 um by 160 um. It is recomputed from the first scan netlist and corrected after the first placement.
-     - tile synthesis run, tile placement run
+     - The outline is sized from the scan-inserted area with taps and a 12% allowance for clock tree and repair, first estimated at 54 um by 107 um a tile. The synthesis at ``TAPS`` = 3 gives 60.534 um by 124.47 um and a die of 532 um by 177 um.
+     - tile synthesis and placement runs (commit 661a95f)
    * - R10
      - The sync bus was given 500 ps on each side with its registers at the west pins. The budget is 1,111 - 610 - 33 = 468 ps, and a register at x = 5 um driving the east pin at 468 um takes 394 to 418 ps with derate on M6 and about 500 ps on M4.
      - minor
      - The 24 sync registers sit at mid-width, so each side carries the bus about 240 um.
-     - top placement run, sign-off timing run
+     - top placement and sign-off timing runs, not run yet
 
 Second review
 -------------
@@ -91,12 +91,12 @@ The second review covered the plan and Flagstone-TXDFE interface as changed by t
      - After a short core reset, a command that the fabric side has already ended with ERROR can still be executed by the core side.
      - serious
      - The fabric side sees any core reset through a synchronizer that is asserted asynchronously. The core side executes a request only on a request edge seen after the request line was low.
-     - ``test=reset``
+     - ``test=short_reset``, ``test=core_reset``
    * - S3
      - The top's static drop analysis had no current for the tiles, so the drop it reports leaves out most of the macro's power.
      - serious
      - The top's drop analysis must apply each tile's power from the sustained workload at the tile's supply pins. This is not built yet.
-     - ``test=workload``, top power grid run
+     - not built yet
    * - S4
      - A capture memory read meets a capture triggered by the strobe on the same single-port SRAM.
      - serious
@@ -106,4 +106,4 @@ The second review covered the plan and Flagstone-TXDFE interface as changed by t
      - Firmware cannot tell a cancelled swap from one that has already taken place.
      - minor
      - The active bank of each tile can be read in STATUS. A cancel with no swap waiting ends with ERROR, and the strobe wins when both come in the same cycle.
-     - ``test=swap``, ``test=errors``
+     - ``test=swap``, ``test=collide``
