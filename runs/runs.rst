@@ -1,0 +1,51 @@
+Runs
+====
+
+Every run that decided something, newest last.
+Times are in ps, areas in um2.
+Placement figures are at SS (0.63 V, 100 C) in ``func`` with 5% derate, 3% setup uncertainty and ideal clocks, hold at FF.
+No run has reached global routing yet, so overflow and DRC counts are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`tile_first_synthesis`
+     - c6f17ff
+     - tile, ``TAPS`` = 2
+     - timing repair after placement
+     - +100.9
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 2,760 (52%)
+   * - :doc:`tile_first_synthesis`
+     - 661a95f
+     - tile, ``TAPS`` = 3
+     - timing repair after placement
+     - +183.3
+     - 0
+     - +14.1
+     - not routed
+     - not routed
+     - 3,757 (52.6%)
+   * - :doc:`top_reset_bound`
+     - aa483d6
+     - top
+     - synthesis, early sign-off
+     - +422 (own paths, no wires)
+     - 0
+     - not placed
+     - not routed
+     - not routed
+     - 6,736 with the eight SRAMs
