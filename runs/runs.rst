@@ -19,7 +19,7 @@ No run has reached global routing yet, so overflow and DRC counts are not measur
      - Overflow
      - DRC
      - Area
-   * - :doc:`tile_first_synthesis`
+   * - tile_first_synthesis
      - c6f17ff
      - tile, ``TAPS`` = 2
      - timing repair after placement
@@ -29,7 +29,7 @@ No run has reached global routing yet, so overflow and DRC counts are not measur
      - not routed
      - not routed
      - 2,760 (52%)
-   * - :doc:`tile_first_synthesis`
+   * - tile_first_synthesis
      - 661a95f
      - tile, ``TAPS`` = 3
      - timing repair after placement
@@ -39,7 +39,7 @@ No run has reached global routing yet, so overflow and DRC counts are not measur
      - not routed
      - not routed
      - 3,757 (52.6%)
-   * - :doc:`top_reset_bound`
+   * - top_reset_bound
      - aa483d6
      - top
      - synthesis, early sign-off
