@@ -29,7 +29,7 @@ check() {
 verdict() {
   local expected=$1
   shift
-  signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -qx "SIGNOFF $expected"
+  signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF $expected "
 }
 
 # specification model
