@@ -14,8 +14,8 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: test
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-repair tile-check tile-early
-.PHONY: top-synth top-early
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-repair tile-check tile-early tile-views
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-repair top-check top-early top-early-synth
 
 # run stage $(2) of level $(1), which writes $(3), with command $(4) when the content of inputs $(5) differs
 # from its last run, and pass the stamp on as an input of the next stage, so a change reruns everything below it
@@ -76,6 +76,12 @@ tile-repair: tile-place
 	$(call stage,txdfe_tile,repair,$(TILE)/repair.odb,$(call tile_stage,place,repair),\
 	  $(TILE)/place.stamp flow/txdfe_tile/repair.tcl flow/libraries.tcl constraints/txdfe_tile_func.sdc)
 
+.PHONY: tile-cts tile-route tile-gds tile-final-views tile-signoff
+
+tile-cts: tile-repair
+	$(call stage,txdfe_tile,cts,$(TILE)/cts.odb,$(call tile_stage,repair,cts),\
+	  $(TILE)/repair.stamp flow/txdfe_tile/cts.tcl flow/libraries.tcl constraints/txdfe_tile_func.sdc)
+
 # floorplan and scan targets of the placed tile; this one always runs
 tile-check: tile-repair
 	DESIGN_ODB=$(TILE)/repair.odb CHECK_MODE=func $(OPENROAD) scripts/check_tile.tcl 2>&1 | tee $(TILE)/logs/check_func.log
@@ -83,6 +89,18 @@ tile-check: tile-repair
 
 tile-early: tile-repair
 	signoff run signoff/txdfe_tile.toml --early $(TILE)/repair.odb --out build/signoff_early/txdfe_tile
+
+# abstract and timing models of the placed tile, which the top reads in place of its RTL
+# each corner has a session of its own, and the SDC loses its driving cell, which the model would count into every arc
+VIEWS := $(TILE)/views
+tile_view = STAGE_INPUT=$(TILE)/repair.odb VIEW_DIR=$(VIEWS) VIEW_PROCESS=$(1) $(OPENROAD) flow/txdfe_tile/views.tcl
+
+tile-views: tile-repair
+	$(call stage,txdfe_tile,views,$(VIEWS)/txdfe_tile_ff.lib,\
+	  mkdir -p $(VIEWS) && \
+	  grep -v '^set_driving_cell' constraints/txdfe_tile_func.sdc > $(VIEWS)/txdfe_tile_func.sdc && \
+	  $(call tile_view,SS) && $(call tile_view,TT) && $(call tile_view,FF),\
+	  $(TILE)/repair.stamp flow/txdfe_tile/views.tcl constraints/txdfe_tile_func.sdc)
 
 # top, synthesized with the tile as a black box
 TOP := build/txdfe
