@@ -15,7 +15,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: test
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-repair tile-check tile-early tile-views
-.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-repair top-check top-early top-early-synth
+.PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-repair top-check top-early top-images
 
 # run stage $(2) of level $(1), which writes $(3), with command $(4) when the content of inputs $(5) differs
 # from its last run, and pass the stamp on as an input of the next stage, so a change reruns everything below it
@@ -82,6 +82,48 @@ tile-cts: tile-repair
 	$(call stage,txdfe_tile,cts,$(TILE)/cts.odb,$(call tile_stage,repair,cts),\
 	  $(TILE)/repair.stamp flow/txdfe_tile/cts.tcl flow/libraries.tcl constraints/txdfe_tile_func.sdc)
 
+# detailed routing runs on eight threads, everything else on four
+ROUTE_OPENROAD := openroad -exit -no_init -no_splash -threads 8
+
+tile-route: tile-cts
+	$(call stage,txdfe_tile,route,$(TILE)/route.odb,\
+	  STAGE_INPUT=$(TILE)/cts.odb STAGE_OUTPUT=$(TILE)/route.odb STAGE_REPORTS=$(TILE)/reports \
+	  $(ROUTE_OPENROAD) flow/txdfe_tile/route.tcl,\
+	  $(TILE)/cts.stamp flow/txdfe_tile/route.tcl flow/libraries.tcl constraints/txdfe_tile_func.sdc)
+	$(call stage,txdfe_tile,fill,$(TILE)/final.odb,\
+	  STAGE_INPUT=$(TILE)/route.odb STAGE_OUTPUT=$(TILE)/final.odb $(OPENROAD) flow/txdfe_tile/fill.tcl,\
+	  $(TILE)/route.stamp flow/txdfe_tile/fill.tcl)
+
+# GDS from the final DEF with the platform's layer map, cells kept as instances of the platform's own layouts
+# the technology file is written beside the DEF, because KLayout finds its LEFs relative to the DEF's folder
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+TILE_GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+tile-gds: tile-route
+	$(call stage,txdfe_tile,gds,$(TILE)/final.gds,\
+	  mkdir -p $(TILE)/gds && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(TILE)/gds/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE) && \
+	  klayout -zz -rd design_name=txdfe_tile -rd in_def=$(TILE)/final.def -rd in_files="$(TILE_GDS_CELLS)" \
+	    -rd seal_file= -rd out_file=$(TILE)/final.gds -rd tech_file=$(TILE)/gds/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py,\
+	  $(TILE)/fill.stamp)
+
+# hand-off views of the routed tile, one corner a session
+FINAL := $(TILE)/final
+tile_final_view = STAGE_INPUT=$(TILE)/final.odb VIEW_DIR=$(FINAL) VIEW_PROCESS=$(1) $(OPENROAD) flow/txdfe_tile/final_views.tcl
+
+tile-final-views: tile-route
+	$(call stage,txdfe_tile,final_views,$(FINAL)/txdfe_tile_ff.lib,\
+	  mkdir -p $(FINAL) && \
+	  grep -v '^set_driving_cell' constraints/txdfe_tile_func.sdc > $(FINAL)/txdfe_tile_views.sdc && \
+	  $(call tile_final_view,SS) && $(call tile_final_view,TT) && $(call tile_final_view,FF),\
+	  $(TILE)/fill.stamp flow/txdfe_tile/final_views.tcl constraints/txdfe_tile_func.sdc)
+
+tile-signoff: tile-gds tile-final-views
+	signoff run signoff/txdfe_tile.toml --out build/signoff/txdfe_tile
+
 # floorplan and scan targets of the placed tile; this one always runs
 tile-check: tile-repair
 	DESIGN_ODB=$(TILE)/repair.odb CHECK_MODE=func $(OPENROAD) scripts/check_tile.tcl 2>&1 | tee $(TILE)/logs/check_func.log
@@ -110,15 +152,47 @@ TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/txdfe/config.mk WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
-top-synth:
-	$(call stage,txdfe,synth,$(TOP)/synth.v,\
-	  $(TOP_ORFS_MAKE) clean_synth do-yosys-canonicalize do-yosys && \
+top-synth: tile-views
+	$(call stage,txdfe,synth,$(TOP)/synth.odb,\
+	  $(TOP_ORFS_MAKE) clean_synth synth && \
+	  cp $(TOP_ORFS)/1_synth.odb $(TOP)/synth.odb && \
 	  cp $(TOP_ORFS)/1_2_yosys.v $(TOP)/synth.v && \
 	  cp build/orfs/reports/asap7/txdfe/base/synth_stat.txt $(TOP)/reports/synth_stat.txt,\
-	  $(TOP_RTL) flow/txdfe/config.mk flow/txdfe/canonicalize.tcl constraints/txdfe_func.sdc)
+	  $(TOP_RTL) flow/txdfe/config.mk constraints/txdfe_func.sdc $(TILE)/views.stamp)
 
-top-early: top-synth
-	signoff run signoff/txdfe.toml --early $(TOP)/synth.v --out build/signoff_early/txdfe
+top_stage = STAGE_INPUT=$(TOP)/$(1).odb STAGE_OUTPUT=$(TOP)/$(2).odb STAGE_REPORTS=$(TOP)/reports \
+  $(OPENROAD) flow/txdfe/$(2).tcl
+
+top: top-check
+
+top-floorplan: top-synth
+	$(call stage,txdfe,floorplan,$(TOP)/floorplan.odb,$(call top_stage,synth,floorplan),\
+	  $(TOP)/synth.stamp flow/txdfe/floorplan.tcl flow/txdfe/outline.tcl flow/txdfe_tile/outline.tcl)
+
+top-pdn: top-floorplan
+	$(call stage,txdfe,pdn,$(TOP)/pdn.odb,$(call top_stage,floorplan,pdn),\
+	  $(TOP)/floorplan.stamp flow/txdfe/pdn.tcl flow/txdfe/outline.tcl)
+
+top-scan: top-pdn
+	$(call stage,txdfe,scan,$(TOP)/scan.odb,$(call top_stage,pdn,scan),\
+	  $(TOP)/pdn.stamp flow/txdfe_tile/scan.tcl flow/txdfe/scan.tcl flow/txdfe/outline.tcl)
+
+top-place: top-scan
+	$(call stage,txdfe,place,$(TOP)/place.odb,$(call top_stage,scan,place),\
+	  $(TOP)/scan.stamp flow/txdfe/place.tcl flow/txdfe/outline.tcl flow/txdfe/libraries.tcl flow/libraries.tcl \
+	  constraints/txdfe_func.sdc)
+
+top-repair: top-place
+	$(call stage,txdfe,repair,$(TOP)/repair.odb,$(call top_stage,place,repair),\
+	  $(TOP)/place.stamp flow/txdfe/repair.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
+
+# floorplan and scan targets of the placed top; this one always runs
+top-check: top-repair
+	DESIGN_ODB=$(TOP)/repair.odb CHECK_MODE=func $(OPENROAD) scripts/check_top.tcl 2>&1 | tee $(TOP)/logs/check_func.log
+	DESIGN_ODB=$(TOP)/repair.odb CHECK_MODE=shift $(OPENROAD) scripts/check_top.tcl 2>&1 | tee $(TOP)/logs/check_shift.log
+
+top-early: top-repair
+	signoff run signoff/txdfe.toml --early $(TOP)/repair.odb --out build/signoff_early/txdfe
 
 # the project's test command, as CI runs it
 test:

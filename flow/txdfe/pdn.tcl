@@ -1,0 +1,43 @@
+source $::env(TXDFE_ROOT)/flow/txdfe/outline.tcl
+read_db $::env(STAGE_INPUT)
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# strips and straps
+# the rails of the two strips go straight up to M7, which runs north to south over everything and crosses the
+# tiles' M6 straps, and M8 and M9 carry the supply to the macro's pins on M9
+define_pdn_grid -name top -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# pdngen's stock via arrays break the deck's cut spacing above M6 (V6 and V8), so these take a cut pitch
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles, whose M6 straps are their supply pins
+define_pdn_grid -macro -name tiles -cells txdfe_tile -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs, whose supply pins are M4 rails across the macro
+# M5 and M6 straps of their own turn them twice to meet M7, which runs parallel to M5
+define_pdn_grid -macro -name srams -cells fakeram_256x64 -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(STAGE_OUTPUT)
