@@ -13,9 +13,16 @@ sdc = ["constraints/txdfe_func.sdc"]
 name = "shift"
 sdc = ["constraints/txdfe_shift.sdc"]
 
-# the tile, hardened on its own; its views come from its own run once it is routed
+# the tile, hardened on its own, by the views of its placed database (make tile-views)
 [[macro]]
 name = "txdfe_tile"
+lef = "build/txdfe_tile/views/txdfe_tile.lef"
+lib = { slow = "build/txdfe_tile/views/txdfe_tile_ss.lib", typical = "build/txdfe_tile/views/txdfe_tile_tt.lib", fast = "build/txdfe_tile/views/txdfe_tile_ff.lib" }
+
+# the top's netlist and its placed and repaired database (make top-repair)
+[files]
+synth = "build/txdfe/synth.v"
+odb = "build/txdfe/repair.odb"
 
 # scan chain ends in operation, and every port at the shift rate
 [[timing.port]]

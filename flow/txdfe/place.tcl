@@ -1,0 +1,127 @@
+source $::env(TXDFE_ROOT)/flow/txdfe/outline.tcl
+read_db $::env(STAGE_INPUT)
+source $::env(TXDFE_ROOT)/flow/txdfe/libraries.tcl
+read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# global placement
+global_placement -density $place_density -timing_driven -skip_io
+
+# clock domain of each scan flip-flop
+# the clock pin is traced back through clock gates and buffers to its port
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set core {}
+set fabric {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  switch [clock_port $inst] {
+    core_clk { lappend core [list $inst $x] }
+    ahb_hclk { lappend fabric [list $inst $x] }
+    default { error "[$inst getName] has no clock from a port" }
+  }
+}
+
+# scan chains
+# each chain runs from its scan_in pin south through its flip-flops in bands of 5.4 um, taken alternately east
+# and west, and so ends in the south strip
+set band_height [expr {5.4 * [$block getDbUnitsPerMicron]}]
+
+proc serpentine {flops} {
+  global band_height
+  set bands {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    dict lappend bands [expr {int($y / $band_height)}] [list $flop $x]
+  }
+  set order {}
+  set eastward 1
+  foreach key [lsort -integer -decreasing [dict keys $bands]] {
+    set band [lsort -integer -index 1 [dict get $bands $key]]
+    if {!$eastward} { set band [lreverse $band] }
+    lappend order {*}[lmap entry $band {lindex $entry 0}]
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+# the chain ends on a tile's scan input, or on its own scan_out pin, which the last flip-flop takes over from the
+# tie cell of the RTL
+proc stitch {chain flops tile_input} {
+  set block [ord::get_db_block]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$input getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $input connect $previous
+  }
+  if {$tile_input ne ""} { $tile_input disconnect }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+    }
+    set previous [$output getNet]
+  }
+  if {$tile_input ne ""} {
+    $tile_input connect $previous
+    puts "scan chain $chain: [llength $flops] top flip-flops, then [[$tile_input getInst] getName]/[[$tile_input getMTerm] getName]"
+    return
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
+    set loads [lmap iterm [$tie getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength $loads]} {
+      foreach iterm [$tie getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $tie
+    }
+  }
+  puts "scan chain $chain: [llength $flops] flip-flops"
+}
+
+# core chains
+# the core flip-flops are cut by x into 16 segments of equal length, and segment 2k+j leads into chain j of tile k
+set core [lmap entry [lsort -integer -index 1 $core] {lindex $entry 0}]
+set segments [expr {2 * $tile_count}]
+for {set chain 0} {$chain < $segments} {incr chain} {
+  set first [expr {$chain * [llength $core] / $segments}]
+  set last [expr {($chain + 1) * [llength $core] / $segments - 1}]
+  set tile [$block findInst "g_tile\\\[[expr {$chain / 2}]\\\].u_tile"]
+  stitch $chain [serpentine [lrange $core $first $last]] [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
+}
+
+# fabric chain
+stitch $segments [serpentine [lmap entry $fabric {lindex $entry 0}]] ""
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(STAGE_OUTPUT)
