@@ -66,23 +66,31 @@ def table_contents(taps, seed=7):
     return gains, levels
 
 
-def table_accesses(taps):
-    """Both gain banks and the level tables; after reset bank 0 is active, so the first pass fills bank 1."""
+def table_accesses(taps, banks=2):
+    """After reset bank 0 is active, so the first pass fills bank 1 and makes it active. The second pass fills
+    bank 0 as the shadow, which only the runs with a swap or a core reset read.
+    """
     gains, levels = table_contents(taps)
-    steps = []
-    for bank in (1, 0):
-        for tile in range(CHAINS):
-            for tap in range(taps):
-                for entry in range(16):
-                    steps.append((Access(True, gain_address(tile, tap, entry), gain_word(*gains[bank, tile, tap, entry])), None))
-        if bank == 1:
-            steps.append((Access(True, ADDR_SWAP, 0x0FF), None))
-            steps.append((Access(False, ADDR_STATUS), 0xFF00))
+
+    def gain_pass(bank):
+        return [(Access(True, gain_address(tile, tap, entry), gain_word(*gains[bank, tile, tap, entry])), None)
+                for tile in range(CHAINS) for tap in range(taps) for entry in range(16)]
+
+    steps = gain_pass(1)
+    steps.append((Access(True, ADDR_SWAP, 0x0FF), None))
+    steps.append((Access(False, ADDR_STATUS), 0xFF00))
     for tile in range(CHAINS):
         for rail in range(2):
             for entry in range(32):
                 steps.append((Access(True, level_address(tile, rail, entry), levels[tile, rail, entry] & 0xFF), None))
+    if banks == 2:
+        steps.append(SHADOW)
+        steps += gain_pass(0)
     return steps
+
+
+# the line in tables.vec after which only two-bank runs read on
+SHADOW = "shadow"
 
 
 # scenarios
@@ -101,7 +109,7 @@ class Scenario:
         self.quiet_after = None
         self.sustained = set()
         self.probes = set()
-        self.tables = False
+        self.tables = 0                # gain banks loaded before the run: none, the active one, or both
         self.preload = []
         self.ops = []
         self.after = []
@@ -150,7 +158,8 @@ class Run:
         self.rows = []
         self.results = []
         self.captures = []
-        preload = (table_accesses(scenario.taps) if scenario.tables else []) + scenario.preload
+        preload = (table_accesses(scenario.taps, scenario.tables) if scenario.tables else []) + scenario.preload
+        preload = [step for step in preload if step != SHADOW]
         results = self.model.preload([access for access, _ in preload])
         for (access, expected), (resp, rdata) in zip(preload, results):
             if resp != OKAY or expected is not None and rdata != expected:
@@ -217,7 +226,7 @@ def check_probes(scenario, run):
 def write(scenario, run, folder):
     lines = [HEADER, f"taps {scenario.taps}\n"]
     if scenario.tables:
-        lines.append("tables\n")
+        lines.append(f"tables {scenario.tables}\n")
     for access, expected in scenario.preload:
         lines.append(access_line("p", access, OKAY, expected or 0, 0 if expected is None else 0xFFFFFFFF))
     for (start, deadline, access, check), (resp, rdata) in zip(scenario.ops, run.results):
@@ -303,7 +312,7 @@ def random_beat(rng, scale=0.6):
 def workload(taps):
     sc = Scenario("workload", taps)
     rng = random.Random(11)
-    sc.tables = True
+    sc.tables = 1
     # a zero level error at code 16 keeps idle chains at code 16, so the first changed code marks a beat's arrival
     sc.preload += [(Access(True, level_address(tile, rail, 16), 0), None) for tile in range(CHAINS) for rail in range(2)]
     sc.preload.append((Access(True, ADDR_STREAM, 1), None))
@@ -330,7 +339,7 @@ def swap(taps):
     sc = Scenario("swap", taps, replicated=True)
     sc.quiet_after = 40
     rng = random.Random(12)
-    sc.tables = True
+    sc.tables = 2
     sc.enable(0, 0x00)
     sc.enable(20, 0xFF)
 
@@ -393,7 +402,7 @@ def capture(taps):
     sc = Scenario("capture", taps, replicated=True)
     sc.quiet_after = 40
     rng = random.Random(13)
-    sc.tables = True
+    sc.tables = 1
     sc.enable(0, 0x00)
     sc.enable(20, 0x7F)
     sc.cursor = 30
@@ -434,7 +443,7 @@ def capture_now(taps):
     sc = Scenario("capture_now", taps, replicated=True)
     sc.quiet_after = 40
     rng = random.Random(14)
-    sc.tables = True
+    sc.tables = 1
     sc.enable(0, 0x00)
     sc.enable(20, 0xFF)
     sc.cursor = 30
@@ -457,7 +466,7 @@ def capture_chains(taps):
     sc = Scenario("capture_chains", taps, replicated=True)
     sc.quiet_after = 40
     rng = random.Random(19)
-    sc.tables = True
+    sc.tables = 1
     sc.enable(0, 0x00)
     sc.enable(20, 0xFF)
     sc.cursor = 30
@@ -481,7 +490,7 @@ def core_reset(taps):
     sc = Scenario("core_reset", taps, replicated=True)
     sc.quiet_after = 40
     rng = random.Random(15)
-    sc.tables = True
+    sc.tables = 2
     sc.preload = [(Access(True, ADDR_STREAM, 2), None)]
     sc.enable(0, 0x00)
     sc.enable(20, 0xFF)
@@ -509,7 +518,7 @@ def fabric_reset(taps):
     sc = Scenario("fabric_reset", taps, replicated=True)
     sc.quiet_after = 40
     rng = random.Random(16)
-    sc.tables = True
+    sc.tables = 2
     sc.enable(0, 0x00)
     sc.enable(20, 0xFF)
     for cycle in range(150, 720):
@@ -530,7 +539,7 @@ def fifo(taps):
     sc = Scenario("fifo", taps, replicated=True)
     sc.quiet_after = 40
     rng = random.Random(17)
-    sc.tables = True
+    sc.tables = 1
     sc.enable(0, 0x00)
     sc.enable(20, 0xFF)
 
@@ -604,7 +613,7 @@ def fifo(taps):
 def txen(taps):
     sc = Scenario("txen", taps)
     rng = random.Random(18)
-    sc.tables = True
+    sc.tables = 1
     sc.enable(0, 0x00)
     mask = 0
     for cycle in range(20, 380, 17):
@@ -688,7 +697,8 @@ def main():
     options.out.mkdir(parents=True, exist_ok=True)
     tables = options.out / "tables.vec"
     tables.write_text(HEADER + f"taps {taps}\n" + "".join(
-        access_line("p", access, OKAY, expected or 0, 0 if expected is None else 0xFFFFFFFF) for access, expected in table_accesses(taps)))
+        f"{step}\n" if step == SHADOW else access_line("p", step[0], OKAY, step[1] or 0, 0 if step[1] is None else 0xFFFFFFFF)
+        for step in table_accesses(taps)))
     for make in SCENARIOS:
         scenario = make(taps)
         run = build(scenario)

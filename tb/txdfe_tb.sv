@@ -238,7 +238,7 @@ module txdfe_tb;
   // vectors
 
   int taps_of_vectors = 0;
-  bit uses_tables = 1'b0;
+  int table_banks = 0;
 
   logic [15:0] rows_flags[$];
   logic [23:0] rows_sync[$];
@@ -307,9 +307,15 @@ module txdfe_tb;
       case (line[0])
         "t": begin
           if (line.substr(0, 5) == "tables")
-            uses_tables = 1'b1;
+            void'($sscanf(line, "tables %d", table_banks));
           else
             void'($sscanf(line, "taps %d", taps_of_vectors));
+        end
+        "s": begin
+          if (line.substr(0, 5) != "shadow")
+            fail($sformatf("%s: unknown line '%s'", path, line));
+          else if (table_banks < 2)
+            break;
         end
         "p": ops.push_back(parse_access(line, 1'b1));
         "o": ops.push_back(parse_access(line, 1'b0));
@@ -519,7 +525,7 @@ module txdfe_tb;
     int taps;
     logic [31:0] value;
     load_vectors({"tests/cases/", name, ".vec"});
-    if (uses_tables) begin
+    if (table_banks > 0) begin
       first_table_op = ops.size();
       load_vectors("tests/cases/tables.vec");
     end
@@ -544,15 +550,16 @@ module txdfe_tb;
 
   // capture read-back
 
-  // both words of every sample whose bits 2:0 equal its bits 5:3, which
-  // reaches every SRAM and drives every address bit both ways in an eighth
-  // of the time of a full read
+  // both words of each sample whose SRAM address has at most one bit set or at most one bit clear, in every SRAM,
+  // which drives every address bit both ways in 288 of the 4,096 reads
   task automatic read_capture_all();
     logic [31:0] value;
     int words;
+    int ones;
     words = 0;
     for (int index = 0; index < capture_words.size(); index++) begin
-      if ((index / 2) % 8 != (index / 16) % 8)
+      ones = $countones(8'(index / 2));
+      if (ones > 1 && ones < 7)
         continue;
       read_value(ADDR_CAPTURE_MEM + 16'(4 * index), value);
       words++;
@@ -945,9 +952,17 @@ module txdfe_tb;
       if ((status[3] || status[4]) != resp)
         fail($sformatf("disarm with the strobe %0d edges after it ended with %s, but the capture %s", delay,
                        resp ? "ERROR" : "OKAY", status[3] || status[4] ? "ran" : "did not run"));
-      while (status[3]) begin
-        repeat (64) @(negedge core_clk);
-        read_value(ADDR_STATUS, status);
+
+      // a short core reset ends the running capture, in place of the 2,048 cycles it would take
+      if (status[3]) begin
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (2) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        check_tready_release("core reset during a capture");
+        repeat (12) @(negedge core_clk);
+        read_expect(ADDR_STATUS, 32'h0);
+        read_expect(ADDR_CAPTURE, 32'h0);
       end
     end
     $display("disarm against the strobe: %0d disarmed, %0d captured", outcomes[0], outcomes[1]);
