@@ -197,3 +197,21 @@ top-early: top-repair
 # the project's test command, as CI runs it
 test:
 	scripts/run_tests.sh
+
+# four-state reset simulation of the top in Icarus
+# Icarus 13 stops on two constructs of the RTL (a three-dimensional net array read with two variable indices, and an
+# unpacked array port assigned whole), so it reads the RTL as Yosys writes it after elaboration and proc, unoptimized
+# RESET_SIM_REPLACE names files that stand in for the RTL files of the same name
+.PHONY: reset-sim
+RESET_SIM := build/verif/reset_sim
+RESET_SIM_MODELS := tests/models/icg_model.v tests/models/sram_model.v
+RESET_SIM_RTL = $(foreach file,$(TOP_RTL),$(or $(filter %/$(notdir $(file)),$(RESET_SIM_REPLACE)),$(file)))
+
+reset-sim:
+	@mkdir -p $(RESET_SIM)
+	yosys -q -l $(RESET_SIM)/translate.log -p "read_verilog -sv -lib $(RESET_SIM_MODELS); \
+	  read_slang $(RESET_SIM_RTL); hierarchy -top txdfe; proc; write_verilog -noattr $(RESET_SIM)/txdfe_rtl.v"
+	iverilog -g2012 -s txdfe_reset_tb -o $(RESET_SIM)/reset_tb.vvp $(RESET_SIM_MODELS) $(RESET_SIM)/txdfe_rtl.v \
+	  tests/reset_sim/txdfe_reset_tb.sv
+	vvp -n $(RESET_SIM)/reset_tb.vvp | tee $(RESET_SIM)/reset_sim.log
+	grep -q '^reset-sim: PASS' $(RESET_SIM)/reset_sim.log
