@@ -215,3 +215,15 @@ reset-sim:
 	  tests/reset_sim/txdfe_reset_tb.sv
 	vvp -n $(RESET_SIM)/reset_tb.vvp | tee $(RESET_SIM)/reset_sim.log
 	grep -q '^reset-sim: PASS' $(RESET_SIM)/reset_sim.log
+
+# scan shift through every chain of the placed tile; SCAN_SIM_NETLIST names another netlist to shift through
+.PHONY: scan-sim-tile
+SCAN_SIM := build/verif/scan_sim
+SCAN_SIM_NETLIST ?= $(SCAN_SIM)/txdfe_tile.v
+
+$(SCAN_SIM)/txdfe_tile.v: $(TILE)/repair.odb
+	@mkdir -p $(SCAN_SIM)
+	SCAN_SIM_DB=$< SCAN_SIM_OUT=$@ $(OPENROAD) tests/scan_sim/write_netlist.tcl > $(SCAN_SIM)/write_netlist.log 2>&1
+
+scan-sim-tile: $(SCAN_SIM_NETLIST)
+	python3 tests/scan_sim/scan_sim.py $(SCAN_SIM_NETLIST) --out $(SCAN_SIM)/$(basename $(notdir $(SCAN_SIM_NETLIST)))
