@@ -41,14 +41,15 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
 set setup_output [sta::redirect_string_end]
 
 # OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift mode the registers
-# behind the clock gates are unclocked and the scan inputs that they drive read as unconstrained, and only
-# those endpoints are counted apart
+# behind the clock gates are unclocked, and the register, tile and SRAM inputs that they drive read as
+# unconstrained, and only those endpoints are counted apart
+# the SDFH has only QN, so inverters count as buffers here
 proc driver_through_buffers {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "NULL" }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $inst }
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return $inst }
     set net [[$inst findITerm A] getNet]
   }
   return "NULL"
@@ -67,7 +68,6 @@ proc behind_clock_gate {endpoint} {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   if {[gated $inst]} { return 1 }
-  if {[[$iterm getMTerm] getName] ne "SI"} { return 0 }
   set source [driver_through_buffers [$iterm getNet]]
   return [expr {$source ne "NULL" && [gated $source]}]
 }
@@ -130,15 +130,18 @@ set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $in
 foreach first $macros {
   foreach second $macros {
     if {$first eq $second} continue
-    if {[[$first getBBox] overlaps [$second getBBox]]} { lappend macro_faults "[$first getName] overlaps [$second getName]" }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend macro_faults "[$first getName] overlaps [$second getName]"
+    }
   }
 }
-if {[dict size $tiles] != $tile_count || [dict size $srams] != $tile_count} {
-  lappend macro_faults "[dict size $tiles] tiles and [dict size $srams] SRAMs"
-}
+set complete [expr {[dict size $tiles] == $tile_count && [dict size $srams] == $tile_count}]
+if {!$complete} { lappend macro_faults "[dict size $tiles] tiles and [dict size $srams] SRAMs" }
 set channels {}
 set middle_x [expr {[$die xMax] / 2.0}]
-for {set k 0} {$k < $tile_count && ![llength $macro_faults]} {incr k} {
+for {set k 0} {$k < $tile_count && $complete} {incr k} {
   set tile [dict get $tiles $k]
   set box [$tile getBBox]
   if {[$tile getOrient] ne "R0"} { lappend macro_faults "[$tile getName] [$tile getOrient]" }

@@ -5,6 +5,33 @@ read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# sync registers
+# the 24 registers sit at mid-width in the south strip, in two columns against the middle channel, so that the
+# bus runs about half the width on each side of them, and they stay there through placement and repair
+set site_width 0.054
+set row_height 0.27
+set middle [expr {$edge_margin + ($tile_count / 2) * $tile_pitch - ($tile_pitch - $tile_width) / 2}]
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  if {$y < $south_strip * $micron} { dict set rows $y $row }
+}
+set rows [lmap y [lsort -integer [dict keys $rows]] {dict get $rows $y}]
+set registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_sync_bus\.sync_out\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
+  set row [lindex $rows [expr {$bit / 2}]]
+  set width [expr {double([[$inst getMaster] getWidth]) / $micron}]
+  set x [expr {$bit % 2 ? $middle + 0.5 * $site_width : $middle - $width - 0.5 * $site_width}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {round($x * $micron)}] [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  incr registers
+}
+if {$registers != 24} { error "$registers sync registers" }
 
 # global placement
 global_placement -density $place_density -timing_driven -skip_io

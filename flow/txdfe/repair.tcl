@@ -2,11 +2,16 @@ read_db $::env(STAGE_INPUT)
 source $::env(TXDFE_ROOT)/flow/txdfe/libraries.tcl
 read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_func.sdc
 
-# scan enable left free
-# the functional SDC holds scan_en at 0, which hides its net from repair and the scan paths from hold repair,
-# so here it is an ordinary input and sign-off holds it by mode
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk_core 0 [get_ports scan_en]
+# test inputs left free
+# the functional SDC holds scan_en and test_mode at 0, which hides their nets from repair and the scan paths
+# from hold repair, so here they are ordinary inputs and sign-off holds them by mode
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+set_input_delay -clock clk_core 0 $test_inputs
+
+# both are static in every mode, and a setup check of their 2,700 loads at the core period would only take
+# buffers out of their trees, so their own setup is left unchecked here
+set_false_path -setup -from $test_inputs
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
@@ -15,7 +20,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # slew, capacitance and fanout
-repair_design -slew_margin 10 -cap_margin 10
+# repeaters at most 60 um apart, because a longer unbuffered wire in the strips takes 200 ps and more
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
 
 # setup at the slow corner, then hold at the fast corner
 estimate_parasitics -placement
@@ -30,7 +36,7 @@ global_connect
 estimate_parasitics -placement
 
 # reports, in the functional mode again
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_inputs
 set reports $::env(STAGE_REPORTS)
 sta::redirect_file_begin $reports/repair_summary.rpt
 puts "setup at the slow corner, hold at the fast corner, ideal clocks, placement parasitics"
