@@ -191,6 +191,14 @@ top-check: top-repair
 	DESIGN_ODB=$(TOP)/repair.odb CHECK_MODE=func $(OPENROAD) scripts/check_top.tcl 2>&1 | tee $(TOP)/logs/check_func.log
 	DESIGN_ODB=$(TOP)/repair.odb CHECK_MODE=shift $(OPENROAD) scripts/check_top.tcl 2>&1 | tee $(TOP)/logs/check_shift.log
 
+# layout pictures of both placed levels, rendered offscreen and cut to 16 colours to keep them small
+layout_image = QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) $(OPENROAD) doc/images/layout.tcl && \
+  convert $(2) -colors 16 $(2)
+
+top-images: top-repair
+	$(call layout_image,$(TILE)/repair.odb,doc/images/txdfe_tile_placed.png,360)
+	$(call layout_image,$(TOP)/repair.odb,doc/images/txdfe_placed.png,1600)
+
 top-early: top-repair
 	signoff run signoff/txdfe.toml --early $(TOP)/repair.odb --out build/signoff_early/txdfe
 
