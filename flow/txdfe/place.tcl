@@ -11,7 +11,6 @@ set micron [$block getDbUnitsPerMicron]
 # the 24 registers sit at mid-width in the south strip, in two columns against the middle channel, so that the
 # bus runs about half the width on each side of them, and they stay there through placement and repair
 set site_width 0.054
-set row_height 0.27
 set middle [expr {$edge_margin + ($tile_count / 2) * $tile_pitch - ($tile_pitch - $tile_width) / 2}]
 set rows {}
 foreach row [$block getRows] {
@@ -19,7 +18,7 @@ foreach row [$block getRows] {
   if {$y < $south_strip * $micron} { dict set rows $y $row }
 }
 set rows [lmap y [lsort -integer [dict keys $rows]] {dict get $rows $y}]
-set registers 0
+set sync_registers {}
 foreach inst [$block getInsts] {
   if {![regexp {^u_sync_bus\.sync_out\\?\[(\d+)\\?\]} [$inst getName] -> bit]} continue
   set row [lindex $rows [expr {$bit / 2}]]
@@ -29,12 +28,27 @@ foreach inst [$block getInsts] {
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {round($x * $micron)}] [lindex [$row getOrigin] 1]
   $inst setPlacementStatus FIRM
-  incr registers
+  lappend sync_registers $inst
 }
-if {$registers != 24} { error "$registers sync registers" }
+if {[llength $sync_registers] != 24} { error "[llength $sync_registers] sync registers" }
 
 # global placement
 global_placement -density $place_density -timing_driven -skip_io
+
+# the gate in front of each sync register and the buffers and inverters from it to its east pin follow the
+# register, because the placer pulls them north to the loads of the frame strobe and timestamp, and the bus
+# would cross the tile row twice
+foreach register $sync_registers {
+  lassign [$register getLocation] x y
+  set input [[$register findITerm D] getNet]
+  if {[llength [$input getITerms]] == 2} { [[$input getFirstOutput] getInst] setLocation $x $y }
+  regexp {\[(\d+)\\?\]} [$register getName] -> bit
+  set driver [[[$block findBTerm "sync_out\[$bit\]"] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] setLocation $x $y
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+}
 
 # clock domain of each scan flip-flop
 # the clock pin is traced back through clock gates and buffers to its port
