@@ -193,7 +193,7 @@ top-check: top-repair
 
 # layout pictures of both placed levels, rendered offscreen and cut to 16 colours to keep them small
 layout_image = QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) $(OPENROAD) doc/images/layout.tcl && \
-  convert $(2) -colors 16 $(2)
+  convert $(2) -colors 16 -strip $(2)
 
 top-images: top-repair
 	$(call layout_image,$(TILE)/repair.odb,doc/images/txdfe_tile_placed.png,360)
