@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 from txdfe_model import (ADDR_CAPTURE, ADDR_CAPTURE_TIME, ADDR_STATUS, ADDR_STREAM, ADDR_SWAP, CHAINS, ERROR, OKAY,
-                         Access, Inputs, Txdfe, gain_address, gain_word, level_address, package_taps)
+                         Access, Inputs, NoiseShaper, Txdfe, gain_address, gain_word, level_address, package_taps,
+                         predistort)
 
 ROOT = Path(__file__).resolve().parent.parent
 COMMAND = "python3 model/gen_vectors.py"
@@ -109,6 +110,7 @@ class Scenario:
         self.quiet_after = None
         self.sustained = set()
         self.probes = set()
+        self.reached = set()            # (chain, rail, overload) that the run must reach
         self.tables = 0                # gain banks loaded before the run: none, the active one, or both
         self.preload = []
         self.ops = []
@@ -644,8 +646,48 @@ def txen(taps):
 
     # then draws chosen to overload as many rails as they can
     overload(sc, 580, 740)
-    sc.extend(760)
+
+    # no draw takes a residue below its range, which needs a larger overload than above it, so a pause clears the
+    # modulators and the first beat coded after it starts a sequence that does so in the I rail of chain 0
+    sc.enable(750, 0x00)
+    sc.enable(770, 0xFF)
+    beats = residue_low(taps, chain=0, rail=0)
+    for step, sample in enumerate(beats):
+        sc.offer(761 + step, [sample] * CHAINS, last=step == len(beats) - 1)
+    sc.reached.add((0, 0, "residue low"))
+    sc.extend(800)
     return sc
+
+
+def residue_low(taps, chain, rail, width=1500, depth=40):
+    """Samples that take one rail's residue below its range, from cleared errors and an empty history, found by a beam
+    search over the model's predistorter and noise shaper with the active gains; the beam keeps the states whose
+    error terms push the next input furthest either way.
+    """
+    gains, levels = table_contents(taps)
+    table = [levels[chain, rail, entry] for entry in range(32)]
+    active = [[gains[1, chain, tap, entry] for entry in range(16)] for tap in range(taps)]
+    values = (-32768, -16384, 0, 16384, 32767)
+    alphabet = [(xi, xq) for xi in values for xq in values]
+    beam = [((0, 0, 0, 0), ((0, 0),) * (taps - 1), [])]
+    for _ in range(depth):
+        states = {}
+        for errors, history, samples in beam:
+            for sample in alphabet:
+                window = (sample,) + history
+                shaper = NoiseShaper()
+                shaper.errors = list(errors)
+                shaper.step(predistort(list(window), active)[rail], table)
+                if "residue low" in shaper.overloads:
+                    return samples + [sample]
+                states.setdefault((tuple(shaper.errors), window[:taps - 1]), samples + [sample])
+
+        def push(state):
+            e1, e2, e3, e4 = state[0]
+            return -abs(4 * e1 - 6 * e2 + 4 * e3 - e4)
+
+        beam = [(*state, samples) for state, samples in sorted(states.items(), key=lambda item: push(item[0]))[:width]]
+    raise ValueError(f"no sequence of {depth} samples takes the residue of chain {chain} rail {rail} below its range")
 
 
 def overload(sc, start, end, chunk=16, tries=40):
@@ -702,6 +744,9 @@ def main():
     for make in SCENARIOS:
         scenario = make(taps)
         run = build(scenario)
+        for chain, rail, kind in scenario.reached:
+            if kind not in run.model.shapers[chain][rail].overloads:
+                raise ValueError(f"{scenario.name}: chain {chain} rail {rail} never reaches '{kind}'")
         check_probes(scenario, run)
         path = write(scenario, run, options.out)
         print(f"{path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}: {path.stat().st_size // 1024} kB")
