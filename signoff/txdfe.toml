@@ -40,3 +40,14 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]              # 30% of the shift period
 output_ns = [0.0, 3.0]
+
+# coverage points that no functional run can reach
+[[coverage.exclude]]
+module = "txdfe_control"
+text = ["default: begin"]
+reason = "the state register holds one of its five codes from reset on, and no input leads to the three unused codes"
+
+[[coverage.exclude]]
+module = "txdfe_reset_sync"
+text = ["test_mode ? arst_n : stage2"]
+reason = "the synchronizer bypass serves scan only, and test_mode is held low in functional operation"
