@@ -38,19 +38,24 @@ check model python3 -m pytest -q tests
 # locked limits
 check lock signoff lock
 
-# function at both levels
+# function at both levels, coverage and mutants
 check tile-function verdict PARTIAL signoff/txdfe_tile.toml --only lock,design,bench --out $out/txdfe_tile-function
-check top-function verdict PARTIAL signoff/txdfe.toml --only lock,design,bench --out $out/txdfe-function
+check top-function verdict PARTIAL signoff/txdfe.toml --only lock,design,bench,coverage --out $out/txdfe-function
 check top-mutants verdict PARTIAL signoff/txdfe.toml --only mutants --out $out/txdfe-mutants
 
-# tile flow through placement, then its floorplan and scan targets
+# no control output unknown after reset
+check reset-sim make reset-sim
+
+# tile flow through placement, its floorplan and scan targets, its constraints, and a shift through its chains
 check tile-place make tile-place
 check tile-check make tile-check
 check tile-early verdict PARTIAL signoff/txdfe_tile.toml --early build/txdfe_tile/repair.odb --out $out/txdfe_tile-early
+check scan-sim-tile make scan-sim-tile
 
-# top constraints on its synthesized netlist
-check top-synth make top-synth
-check top-early verdict PARTIAL signoff/txdfe.toml --early build/txdfe/synth.v --out $out/txdfe-early
+# top placed with eight abstracts of the placed tile, its targets and its constraints
+check top-place make top-repair
+check top-check make top-check
+check top-early verdict PARTIAL signoff/txdfe.toml --early build/txdfe/repair.odb --out $out/txdfe-early
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
