@@ -175,7 +175,7 @@ top-pdn: top-floorplan
 
 top-scan: top-pdn
 	$(call stage,txdfe,scan,$(TOP)/scan.odb,$(call top_stage,pdn,scan),\
-	  $(TOP)/pdn.stamp flow/txdfe_tile/scan.tcl flow/txdfe/scan.tcl flow/txdfe/outline.tcl)
+	  $(TOP)/pdn.stamp flow/txdfe/scan.tcl flow/txdfe/outline.tcl)
 
 top-place: top-scan
 	$(call stage,txdfe,place,$(TOP)/place.odb,$(call top_stage,scan,place),\
