@@ -1,7 +1,7 @@
 Flagstone-TXDFE integration notes
 =================================
 
-Flagstone-TXDFE is an ASAP7 macro of about 480 um by 160 um that turns eight chains of baseband samples into sixteen 5-bit DAC codes per cycle of a 900 MHz core clock.
+Flagstone-TXDFE is an ASAP7 macro of 532.278 um by 177.66 um that turns eight chains of baseband samples into sixteen 5-bit DAC codes per cycle of a 900 MHz core clock.
 The chip places it twice, once for each 8x8 radio, abutted east to west.
 Ports, registers and behaviour are specified in Flagstone-TXDFE interface, and sizes, floorplan and clocking in Flagstone-TXDFE plan.
 The outline above is the estimate made before the first synthesis, and the LEF gives the final one.

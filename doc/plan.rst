@@ -480,6 +480,21 @@ height, 47 + 124.47 + 6                                177 um
 
 The placed and repaired tile fills 52.6% of its core before the clock tree is built.
 
+The top's floorplan rounds these figures to its grids.
+Tiles stand on a 0.432 um pitch (eight sites and nine M5 tracks), so the tiles' M5 pins fall on the top's tracks, and the strips are whole rows.
+
+========================================================  ==============
+Item                                                      Floorplan
+========================================================  ==============
+end margins                                               3.024 um
+tile pitch, 60.534 um tile and 5.994 um channel           66.528 um
+width, 2 x 3.024 + 7 x 66.528 + 60.534                    532.278 um
+south strip, 23 rows                                      6.21 um
+top strip, 174 rows (the SRAM's 42 um and 18 rows)        46.98 um
+height, 6.21 + 124.47 + 46.98                             177.66 um
+aspect ratio                                              2.996
+========================================================  ==============
+
 References
 ----------
 
