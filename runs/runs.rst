@@ -49,3 +49,13 @@ No run has reached global routing yet, so overflow and DRC counts are not measur
      - not routed
      - not routed
      - 6,736 with the eight SRAMs
+   * - top_first_placement
+     - 4c12b00
+     - top
+     - timing repair after placement
+     - +24.6
+     - 0
+     - +11.3
+     - not routed
+     - not routed
+     - 67,966 with tiles and SRAMs (73%)
