@@ -2,7 +2,7 @@ Top placement and the sync bus
 ==============================
 
 The top was first placed with eight abstracts of the placed tile (``make top-repair``, views of the tile before its clock tree) and missed its setup target at SS.
-The worst paths ran along the sync bus and the test inputs: the 24 sync registers drifted towards the pins, so one side of the bus carried nearly the full width, and ``scan_en`` and ``test_mode``, held by case analysis, were left unbuffered across the die.
+The worst paths ran along the sync bus, whose 24 registers the placer was free to move, and from the test inputs, which case analysis hid from repair, so their nets crossed the die unbuffered.
 
 Two changes followed.
 The first (commit d71605f) fixes the sync registers at mid-width in the south strip and frees the test inputs during repair, with repeaters at most 60 um apart.
