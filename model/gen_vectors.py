@@ -7,8 +7,8 @@ import sys
 from pathlib import Path
 
 from txdfe_model import (ADDR_CAPTURE, ADDR_CAPTURE_TIME, ADDR_STATUS, ADDR_STREAM, ADDR_SWAP, CHAINS, ERROR, OKAY,
-                         Access, Inputs, NoiseShaper, Txdfe, gain_address, gain_word, level_address, package_taps,
-                         predistort)
+                         Access, Inputs, NoiseShaper, Txdfe, gain_address, gain_index, gain_word, level_address,
+                         package_taps, predistort, round_saturate, signed)
 
 ROOT = Path(__file__).resolve().parent.parent
 COMMAND = "python3 model/gen_vectors.py"
@@ -111,6 +111,7 @@ class Scenario:
         self.sustained = set()
         self.probes = set()
         self.reached = set()            # (chain, rail, overload) that the run must reach
+        self.carries = []               # (edge, chain) whose code must need the last-rank carry
         self.tables = 0                # gain banks loaded before the run: none, the active one, or both
         self.preload = []
         self.ops = []
@@ -480,6 +481,14 @@ def capture_chains(taps):
         for cycle in range(first - 14, first + 12):
             sample = random_sample(rng, 0.95) if cycle % 4 else extreme_sample(rng)
             sc.offer(cycle, [sample], last=cycle == first + 11)
+
+        # captured sample 4 of tile 3 needs the carry out of bit 2 in the last rank of its oldest tap's Q product
+        if chain == 3:
+            samples = carry_case(taps, chain)
+            newest = first + 4 - 12
+            for step, sample in enumerate(samples):
+                sc.offer(newest - len(samples) + 1 + step, [sample])
+            sc.carries.append((first + 4, chain))
         sc.cursor = first + 2048 + 20
         for index in range(16):
             sc.op(Access(False, 0x8000 + 4 * index))
@@ -690,6 +699,101 @@ def residue_low(taps, chain, rail, width=1500, depth=40):
     raise ValueError(f"no sequence of {depth} samples takes the residue of chain {chain} rail {rail} below its range")
 
 
+# the Q product of a tap as the RTL builds it: radix-4 Booth rows of gi*xq and gq*xi, the sign constant, and a tree
+# of 3:2 compressors
+
+PRODUCT_WIDTH = 29
+
+
+def booth_rows(gain_i, gain_q, xi, xq):
+    digits = 6
+    partial_width = 18
+    mask = (1 << PRODUCT_WIDTH) - 1
+    rows = []
+    negatives = []
+    for gain, sample in ((gain_i, xq), (gain_q, xi)):
+        gain &= 0xFFF
+        previous = 0
+        for digit in range(digits):
+            triplet = (gain >> 2 * digit & 3) << 1 | previous
+            previous = gain >> 2 * digit + 1 & 1
+            multiple = {0: 0, 1: 1, 2: 1, 3: 2, 4: 2, 5: 1, 6: 1, 7: 0}[triplet]
+            negative = triplet >> 2
+            partial = (sample * multiple) & ((1 << partial_width) - 1)
+            if negative:
+                partial ^= (1 << partial_width) - 1
+            row = (partial ^ 1 << partial_width - 1) << 2 * digit & mask
+            if digit > 0:
+                row |= negatives[-1] << 2 * digit - 2
+            rows.append(row)
+            negatives.append(negative)
+    constant = -sum(2 << partial_width - 1 + 2 * digit for digit in range(digits)) & mask
+    last_i, last_q = negatives[digits - 1], negatives[-1]
+    constant &= ~(3 << 2 * digits - 2)
+    rows.append(constant | (last_i ^ last_q) << 2 * digits - 2 | (last_i & last_q) << 2 * digits - 1)
+    return rows
+
+
+def last_rank(rows):
+    """The three rows that enter the last compressor of the tree."""
+    mask = (1 << PRODUCT_WIDTH) - 1
+    while len(rows) > 3:
+        groups = len(rows) // 3
+        following = []
+        for group in range(groups):
+            a, b, c = rows[3 * group:3 * group + 3]
+            following += [a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1 & mask]
+        rows = following + rows[3 * groups:]
+    return rows
+
+
+def carry_bits(gains, sample):
+    """Bits 2 of the three rows that enter the last compressor of a tap's Q product."""
+    gain_i, gain_q = gains[gain_index(*sample)]
+    rows = booth_rows(gain_i, gain_q, *sample)
+    if sum(rows) - gain_i * sample[1] - gain_q * sample[0] & (1 << PRODUCT_WIDTH) - 1:
+        raise ValueError("the Booth rows do not sum to the product")
+    return tuple(row >> 2 & 1 for row in last_rank(rows))
+
+
+def needs_carry(gains, history):
+    """The oldest tap's Q product sets bits 2 of the first two rows of its last rank and clears that of the third, and
+    the output rounds differently without the carry they make.
+    """
+    tap = len(history) - 1
+    acc_q = 0
+    for index, (xi, xq) in enumerate(history):
+        gain_i, gain_q = gains[index][gain_index(xi, xq)]
+        acc_q += gain_i * xq + gain_q * xi
+    return carry_bits(gains[tap], history[tap]) == (1, 1, 0) and round_saturate(acc_q) != round_saturate(acc_q - 8)
+
+
+def carry_case(taps, chain, seed=21):
+    """Samples x(n-taps+1) to x(n), oldest first, whose code needs the last-rank carry with the active gains of one
+    tile. Random beats reach this about once in ten thousand.
+    """
+    gains, _ = table_contents(taps)
+    active = [[gains[1, chain, tap, entry] for entry in range(16)] for tap in range(taps)]
+    rng = random.Random(seed)
+    oldest = random_sample(rng)
+    while carry_bits(active[taps - 1], oldest) != (1, 1, 0):
+        oldest = random_sample(rng)
+    for _ in range(100000):
+        history = [random_sample(rng, 0.5) for _ in range(taps - 1)] + [oldest]
+        if needs_carry(active, history):
+            return history[::-1]
+    raise ValueError(f"no samples round on the last-rank carry of tile {chain}")
+
+
+def check_carries(scenario, run):
+    for edge, chain in scenario.carries:
+        history = [run.captures[edge - step][chain] for step in range(scenario.taps)]
+        history = [(signed(word, 16), signed(word >> 16, 16)) for word in history]
+        if not needs_carry(run.model.gains[chain][run.model.active[chain]], history):
+            raise ValueError(f"{scenario.name}: the code of edge {edge} in chain {chain} does not need the carry")
+        print(f"{scenario.name}: the code of edge {edge} in chain {chain} needs the last-rank carry")
+
+
 def overload(sc, start, end, chunk=16, tries=40):
     """Offers full-scale beats from start to end, chunk by chunk, each chunk the draw that overloads most new rails.
 
@@ -748,6 +852,7 @@ def main():
             if kind not in run.model.shapers[chain][rail].overloads:
                 raise ValueError(f"{scenario.name}: chain {chain} rail {rail} never reaches '{kind}'")
         check_probes(scenario, run)
+        check_carries(scenario, run)
         path = write(scenario, run, options.out)
         print(f"{path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}: {path.stat().st_size // 1024} kB")
 
