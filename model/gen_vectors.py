@@ -831,6 +831,29 @@ def overload(sc, start, end, chunk=16, tries=40):
     return seen
 
 
+def bank_probes(taps):
+    """Lines for the collide run's gain write against the strobe of a waiting swap. For each of three gains of the
+    entry of tile 0, tap 0 that the probe beat indexes, they give the probe's codes on chain 0. The probe follows an
+    idle stream and a cleared modulator, so its codes depend on that entry alone. Level entry 16 is zero in both
+    rails, so the idle codes around the probe stay at 16.
+    """
+    sample = (20000, -20000)
+    index = gain_index(*sample)
+    levels = [0] * 32
+    lines = [access_line("p", Access(True, level_address(0, rail, 16), 0), OKAY, 0, 0) for rail in range(2)]
+    codes_seen = set()
+    for gain in ((1024, 0), (-1024, 0), (0, 1024)):
+        gains = [[gain if tap == 0 and entry == index else (0, 0) for entry in range(16)] for tap in range(taps)]
+        y = predistort([sample] + [(0, 0)] * (taps - 1), gains)
+        codes = [NoiseShaper().step(y[rail], levels) for rail in range(2)]
+        pair = codes[1] << 5 | codes[0]
+        if pair in codes_seen or 16 in codes:
+            raise ValueError(f"the probe codes of gain {gain} do not tell the banks apart")
+        codes_seen.add(pair)
+        lines.append(f"g {gain_address(0, 0, index):x} {gain_word(*gain):x} {word(sample):x} {pair:x}\n")
+    return lines
+
+
 SCENARIOS = [workload, swap, capture, capture_now, capture_chains, core_reset, fabric_reset, fifo, txen]
 
 
@@ -845,6 +868,8 @@ def main():
     tables.write_text(HEADER + f"taps {taps}\n" + "".join(
         f"{step}\n" if step == SHADOW else access_line("p", step[0], OKAY, step[1] or 0, 0 if step[1] is None else 0xFFFFFFFF)
         for step in table_accesses(taps)))
+    collide = options.out / "collide.vec"
+    collide.write_text(HEADER + f"taps {taps}\n" + "".join(bank_probes(taps)))
     for make in SCENARIOS:
         scenario = make(taps)
         run = build(scenario)

@@ -262,6 +262,10 @@ module txdfe_tb;
   logic [31:0] capture_words[$];
   int window_first = -1;
   logic [63:0] window_words[$];
+  logic [15:0] probe_address;
+  logic [31:0] probe_sample;
+  logic [31:0] probe_gains[$];
+  logic [9:0] probe_pairs[$];
 
   function automatic op_t parse_access(input string line, input bit preload);
     op_t op;
@@ -346,6 +350,11 @@ module txdfe_tb;
           if (window_first < 0)
             window_first = cycle_of_word;
           window_words.push_back(wide);
+        end
+        "g": begin
+          void'($sscanf(line, "g %h %h %h %h", probe_address, word, probe_sample, dac[9:0]));
+          probe_gains.push_back(word);
+          probe_pairs.push_back(dac[9:0]);
         end
         default: fail($sformatf("%s: unknown line '%s'", path, line));
       endcase
@@ -877,8 +886,9 @@ module txdfe_tb;
 
   // requests that meet the frame strobe, where either order is allowed but the outcome must follow it
 
+  // the strobe rises at a falling edge, since a pulse raised just after a rising edge would be seen by none
   task automatic strobe_after(input int edges);
-    repeat (edges) @(negedge core_clk);
+    repeat (edges + 1) @(negedge core_clk);
     sync_in[23] = 1'b1;
     @(negedge core_clk);
     sync_in[23] = 1'b0;
@@ -966,6 +976,89 @@ module txdfe_tb;
       end
     end
     $display("disarm against the strobe: %0d disarmed, %0d captured", outcomes[0], outcomes[1]);
+
+    gain_write_sweep();
+  endtask
+
+  // one beat on chain 0 after an idle stream, whose code tells which gain the active bank holds
+  task automatic bank_probe(input int gain, input string what);
+    @(negedge core_clk);
+    if (!s_axis_tready)
+      fail("TREADY is low before a bank probe");
+    s_axis_tdata = {224'd0, probe_sample};
+    s_axis_tvalid = 1'b1;
+    s_axis_tlast = 1'b1;
+    @(negedge core_clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    s_axis_tdata = '0;
+    repeat (11) @(negedge core_clk);
+    if (dac_code[9:0] !== IDLE_PAIR)
+      fail($sformatf("%s: chain 0 left the idle code before its probe, with I %0d Q %0d", what, dac_code[4:0],
+                     dac_code[9:5]));
+    @(negedge core_clk);
+    if (dac_code[9:0] !== probe_pairs[gain])
+      fail($sformatf("%s: the probe gave I %0d Q %0d, expected I %0d Q %0d of gain %h", what, dac_code[4:0],
+                     dac_code[9:5], probe_pairs[gain][4:0], probe_pairs[gain][9:5], probe_gains[gain]));
+
+    // a transmit pause clears the modulator for the next probe
+    sync_in[0] = 1'b0;
+    repeat (6) @(negedge core_clk);
+    sync_in[0] = 1'b1;
+    repeat (6) @(negedge core_clk);
+  endtask
+
+  // a gain write against the strobe of a waiting swap of tile 0 must end with ERROR until the banks are exchanged,
+  // and once OKAY it must reach the new shadow bank and never the one that went live
+  task automatic gain_write_sweep();
+    logic resp;
+    logic [31:0] rdata;
+    int live;
+    int shadow;
+    int written;
+    int outcomes[2];
+    load_vectors("tests/cases/collide.vec");
+    if (probe_gains.size() != 3) begin
+      fail("tests/cases/collide.vec does not give three probe gains");
+      return;
+    end
+    run_preload();
+    sync_in[0] = 1'b1;
+
+    // the same gain in both banks of tile 0
+    write_ok(probe_address, probe_gains[0]);
+    write_ok(ADDR_SWAP, 32'h001);
+    repeat (6) @(negedge core_clk);
+    write_ok(probe_address, probe_gains[0]);
+    live = 0;
+    shadow = 0;
+    bank_probe(live, "before the sweep");
+
+    // the immediate swap after each step is refused if the strobe left the swap pending
+    outcomes = '{0, 0};
+    for (int delay = 0; delay < 16; delay++) begin
+      // a gain that neither bank holds, so the probes show where it landed
+      written = live == shadow ? (live + 1) % 3 : 3 - live - shadow;
+      write_ok(ADDR_SWAP, 32'h101);
+      fork
+        ahb_access(1'b1, 3'b010, probe_address, probe_gains[written], resp, rdata);
+        strobe_after(delay);
+      join
+      outcomes[resp]++;
+      repeat (8) @(negedge core_clk);
+      {live, shadow} = {shadow, live};
+      if (!resp)
+        shadow = written;
+      bank_probe(live, $sformatf("gain write with the strobe %0d edges after it, %s, the bank that went live", delay,
+                                 resp ? "ERROR" : "OKAY"));
+      write_ok(ADDR_SWAP, 32'h001);
+      repeat (6) @(negedge core_clk);
+      {live, shadow} = {shadow, live};
+      bank_probe(live, $sformatf("gain write with the strobe %0d edges after it, %s, the new shadow bank", delay,
+                                 resp ? "ERROR" : "OKAY"));
+    end
+    $display("gain write against the strobe of a waiting swap: %0d refused, %0d accepted",
+             outcomes[1], outcomes[0]);
   endtask
 
   // runs
