@@ -235,3 +235,39 @@ $(SCAN_SIM)/txdfe_tile.v: $(TILE)/repair.odb
 
 scan-sim-tile: $(SCAN_SIM_NETLIST)
 	python3 tests/scan_sim/scan_sim.py $(SCAN_SIM_NETLIST) --out $(SCAN_SIM)/$(basename $(notdir $(SCAN_SIM_NETLIST)))
+
+# targets of the specification that sign-off does not measure, from the sign-off runs of both levels
+.PHONY: flat-timing clock-insertion
+OWN := build/own
+SIGNOFF_TOP := build/signoff/txdfe
+SIGNOFF_TILE := build/signoff/txdfe_tile
+TOP_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
+TOP_SPEF_DIR ?= $(SIGNOFF_TOP)/parasitics
+TILE_NETLIST ?= $(SIGNOFF_TILE)/layout/final.v
+TILE_SPEF_DIR ?= $(SIGNOFF_TILE)/parasitics
+
+# flat timing of both levels, one mode and corner a session
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(OWN)/flat \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF_DIR)/$(2).spef \
+  TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF_DIR)/$(2).spef \
+  sta -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat/$(1)_$(2).log
+
+flat-timing:
+	@mkdir -p $(OWN)/flat
+	status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  $(call flat_session,$${mode},$${corner}) || status=1; \
+	done; done; \
+	exit $$status
+
+# the clock arrivals come from the functional sessions, which run again only for new inputs; a session that
+# fails on slack still writes them
+$(OWN)/flat/func_%_clock.tsv: scripts/flat_timing.tcl scripts/corner_libraries.tcl constraints/txdfe_func.sdc \
+  $(TOP_NETLIST) $(TOP_SPEF_DIR)/%.spef $(TILE_NETLIST) $(TILE_SPEF_DIR)/%.spef
+	@mkdir -p $(OWN)/flat
+	rm -f $@
+	-$(call flat_session,func,$*)
+	test -s $@
+
+clock-insertion: $(OWN)/flat/func_SS_clock.tsv $(OWN)/flat/func_FF_clock.tsv
+	python3 scripts/clock_insertion.py $^ $(CLOCK_LIMITS) | tee $(OWN)/clock_insertion.log
