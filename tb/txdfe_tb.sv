@@ -1017,6 +1017,7 @@ module txdfe_tb;
     int shadow;
     int written;
     int outcomes[2];
+    string order = "";
     load_vectors("tests/cases/collide.vec");
     if (probe_gains.size() != 3) begin
       fail("tests/cases/collide.vec does not give three probe gains");
@@ -1045,6 +1046,7 @@ module txdfe_tb;
         strobe_after(delay);
       join
       outcomes[resp]++;
+      order = {order, resp ? "E" : "O"};
       repeat (8) @(negedge core_clk);
       {live, shadow} = {shadow, live};
       if (!resp)
@@ -1057,8 +1059,8 @@ module txdfe_tb;
       bank_probe(live, $sformatf("gain write with the strobe %0d edges after it, %s, the new shadow bank", delay,
                                  resp ? "ERROR" : "OKAY"));
     end
-    $display("gain write against the strobe of a waiting swap: %0d refused, %0d accepted",
-             outcomes[1], outcomes[0]);
+    $display("gain write against the strobe of a waiting swap: %0d refused, %0d accepted (%s by delay)", outcomes[1],
+             outcomes[0], order);
   endtask
 
   // runs
