@@ -86,7 +86,7 @@ The second review covered the plan and Flagstone-TXDFE interface as changed by t
      - A gain write executed just after a frame strobe overtakes the swap that the strobe triggered and lands in the bank that is going live.
      - serious
      - Swaps and table writes travel to the tiles through the same broadcast registers, and the swap stays pending until the banks are exchanged. A gain write in that time ends with ERROR.
-     - ``test=swap``
+     - ``test=collide`` (a gain write swept against the strobe, checked at the DAC pins), ``test=swap``
    * - S2
      - After a short core reset, a command that the fabric side has already ended with ERROR can still be executed by the core side.
      - serious
@@ -101,7 +101,7 @@ The second review covered the plan and Flagstone-TXDFE interface as changed by t
      - A capture memory read meets a capture triggered by the strobe on the same single-port SRAM.
      - serious
      - A capture memory access ends with ERROR from arming until the capture is done. A capture that waits for its strobe can be disarmed, and the strobe wins when both come in the same cycle.
-     - ``test=capture``, ``test=errors``
+     - ``test=capture``, ``test=errors``, ``test=collide`` (disarm against the strobe)
    * - S5
      - Firmware cannot tell a cancelled swap from one that has already taken place.
      - minor
