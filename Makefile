@@ -236,8 +236,9 @@ $(SCAN_SIM)/txdfe_tile.v: $(TILE)/repair.odb
 scan-sim-tile: $(SCAN_SIM_NETLIST)
 	python3 tests/scan_sim/scan_sim.py $(SCAN_SIM_NETLIST) --out $(SCAN_SIM)/$(basename $(notdir $(SCAN_SIM_NETLIST)))
 
+
 # targets of the specification that sign-off does not measure, from the sign-off runs of both levels
-.PHONY: flat-timing clock-insertion
+.PHONY: flat-timing clock-insertion liberty-check
 OWN := build/own
 SIGNOFF_TOP := build/signoff/txdfe
 SIGNOFF_TILE := build/signoff/txdfe_tile
@@ -271,3 +272,41 @@ $(OWN)/flat/func_%_clock.tsv: scripts/flat_timing.tcl scripts/corner_libraries.t
 
 clock-insertion: $(OWN)/flat/func_SS_clock.tsv $(OWN)/flat/func_FF_clock.tsv
 	python3 scripts/clock_insertion.py $^ $(CLOCK_LIMITS) | tee $(OWN)/clock_insertion.log
+
+# Liberty of each level against a fresh timing of its layout at SS, TT and FF: the tile's hand-off views, and the
+# macro's models written here from the flat top
+# the SDC copy for the macro's models also loses set_load, because write_timing_model adds the table's load to
+# a clock-to-output that already carries the SDC's load
+LIBERTY := $(OWN)/liberty
+LIBERTY_LIMIT ?= 10
+TILE_MODELS ?= $(TILE)/final
+port_session = PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_NETLISTS="$(3)" PORT_LIBERTY="$(4)" PORT_SPEF="$(5)" \
+  PORT_BLOCK_SPEF="$(6)" PORT_SDC=$(7) PORT_OUT=$(8) sta -no_splash -exit scripts/port_timing.tcl > $(8).log 2>&1
+model_session = MODEL_CORNER=$(1) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF_DIR)/$(1).spef \
+  TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF_DIR)/$(1).spef MODEL_SDC=$(LIBERTY)/txdfe_views.sdc \
+  MODEL_OUT=$(LIBERTY)/txdfe_$(2).lib sta -no_splash -exit scripts/timing_model.tcl > $(LIBERTY)/txdfe_$(2).log 2>&1
+liberty_compare = python3 scripts/liberty_check.py compare $(LIBERTY)/$(1)_routed_$(2).arcs $(LIBERTY)/$(1)_model_$(2).arcs \
+  $(1)_$(2) --limit $(LIBERTY_LIMIT) | tee $(LIBERTY)/$(1)_$(2).log
+TILE_SDC := constraints/txdfe_tile_func.sdc
+TOP_SDC := constraints/txdfe_func.sdc
+
+liberty-check:
+	@mkdir -p $(LIBERTY)
+	grep -v -e '^set_driving_cell' -e '^set_load' constraints/txdfe_func.sdc > $(LIBERTY)/txdfe_views.sdc
+	status=0; \
+	python3 scripts/liberty_check.py wrapper $(TILE_NETLIST) txdfe_tile $(LIBERTY)/txdfe_tile_model.v || status=1; \
+	for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  { $(call port_session,txdfe_tile,$${corner},$(TILE_NETLIST),,$(TILE_SPEF_DIR)/$${corner}.spef,,$(TILE_SDC),$(LIBERTY)/txdfe_tile_routed_$${corner}.arcs) && \
+	    $(call port_session,txdfe_tile_model,$${corner},$(LIBERTY)/txdfe_tile_model.v,$(TILE_MODELS)/txdfe_tile_$${lower}.lib,,,$(TILE_SDC),$(LIBERTY)/txdfe_tile_model_$${corner}.arcs) && \
+	    $(call liberty_compare,txdfe_tile,$${corner}); } || status=1; \
+	done; \
+	python3 scripts/liberty_check.py wrapper $(TOP_NETLIST) txdfe $(LIBERTY)/txdfe_model.v || status=1; \
+	for corner in SS TT FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  { $(call model_session,$${corner},$${lower}) && \
+	    $(call port_session,txdfe,$${corner},$(TILE_NETLIST) $(TOP_NETLIST),,$(TOP_SPEF_DIR)/$${corner}.spef,$(TILE_SPEF_DIR)/$${corner}.spef,$(TOP_SDC),$(LIBERTY)/txdfe_routed_$${corner}.arcs) && \
+	    $(call port_session,txdfe_model,$${corner},$(LIBERTY)/txdfe_model.v,$(LIBERTY)/txdfe_$${lower}.lib,,,$(TOP_SDC),$(LIBERTY)/txdfe_model_$${corner}.arcs) && \
+	    $(call liberty_compare,txdfe,$${corner}); } || status=1; \
+	done; \
+	exit $$status

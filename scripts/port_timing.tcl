@@ -1,0 +1,106 @@
+set process $::env(PORT_CORNER)
+set out $::env(PORT_OUT)
+file delete -force $out
+
+foreach file [concat $::env(PORT_NETLISTS) $::env(PORT_LIBERTY) $::env(PORT_SPEF) $::env(PORT_BLOCK_SPEF) $::env(PORT_SDC)] {
+  if {![file readable $file]} {
+    puts "PORT FAIL: $file is missing"
+    exit 1
+  }
+}
+source $::env(TXDFE_ROOT)/scripts/corner_libraries.tcl
+foreach liberty $::env(PORT_LIBERTY) {
+  read_liberty $liberty
+}
+
+foreach netlist $::env(PORT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(PORT_DESIGN)
+
+# parasitics of the level, and a hardened block's once for each of its instances
+foreach spef $::env(PORT_SPEF) {
+  read_spef $spef
+}
+foreach spef $::env(PORT_BLOCK_SPEF) {
+  foreach block [get_cells -filter "ref_name == txdfe_tile" *] {
+    read_spef -path [get_full_name $block] $spef
+  }
+}
+
+# the conditions of write_timing_model: the SDC's clocks, case analysis, loads and exceptions, with no port
+# delay, no derate and no uncertainty; the driving cells stay out, as in the SDC copy that a model is written from
+set handle [open $::env(PORT_SDC)]
+foreach line [split [read $handle] "\n"] {
+  set command [lindex [split [string trim $line]] 0]
+  if {$command eq "" || [string match "#*" $command]} continue
+  if {$command in {create_clock set_case_analysis set_load set_false_path set_max_delay set_min_delay set_multicycle_path set_disable_timing set_clock_groups}} {
+    eval $line
+  } elseif {$command ni {set source set_input_delay set_output_delay set_driving_cell set_timing_derate set_clock_uncertainty}} {
+    puts "PORT FAIL: no rule for the SDC command $command"
+    exit 1
+  }
+}
+close $handle
+set_propagated_clock [all_clocks]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} { lappend inputs $port }
+}
+
+proc worst_end {args} {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [$end slack] < [$worst slack]} { set worst $end }
+  }
+  return $worst
+}
+
+proc ps {seconds} {
+  return [format %.3f [sta::time_sta_ui $seconds]]
+}
+
+# each arc is written as kind, port, clock, edge of the port and its value in ps
+set channel [open $out w]
+puts $channel "# written by scripts/port_timing.tcl from $::env(PORT_NETLISTS) at $process"
+foreach clock [all_clocks] {
+  set clock_name [get_full_name $clock]
+  set period [get_property $clock period]
+
+  # clock to output, latest and earliest, with the inputs left free
+  set_output_delay 0 -clock $clock [all_outputs]
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      foreach {kind side} {output_max max output_min min} {
+        set end [worst_end -from $clock -${edge}_to $port -path_delay $side]
+        if {$end ne ""} {
+          puts $channel [join [list $kind [get_full_name $port] $clock_name $edge [ps [$end data_arrival_time]]] "\t"]
+        }
+      }
+    }
+  }
+  unset_output_delay -clock $clock [all_outputs]
+
+  # setup and hold of every input against its capture clock, from an arrival at the clock edge
+  set_input_delay 0 -clock $clock $inputs
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      set end [worst_end -${edge}_from $port -to $clock -path_delay max]
+      if {$end ne ""} {
+        puts $channel [join [list setup [get_full_name $port] $clock_name $edge [format %.3f [expr {$period - [ps [$end slack]]}]]] "\t"]
+      }
+      set end [worst_end -${edge}_from $port -to $clock -path_delay min]
+      if {$end ne ""} {
+        puts $channel [join [list hold [get_full_name $port] $clock_name $edge [format %.3f [expr {-[ps [$end slack]]}]]] "\t"]
+      }
+    }
+  }
+  unset_input_delay -clock $clock $inputs
+}
+close $channel
+puts "PORT DONE: $out"
