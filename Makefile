@@ -237,8 +237,9 @@ scan-sim-tile: $(SCAN_SIM_NETLIST)
 	python3 tests/scan_sim/scan_sim.py $(SCAN_SIM_NETLIST) --out $(SCAN_SIM)/$(basename $(notdir $(SCAN_SIM_NETLIST)))
 
 
+
 # targets of the specification that sign-off does not measure, from the sign-off runs of both levels
-.PHONY: flat-timing clock-insertion liberty-check
+.PHONY: flat-timing clock-insertion liberty-check ir-total
 OWN := build/own
 SIGNOFF_TOP := build/signoff/txdfe
 SIGNOFF_TILE := build/signoff/txdfe_tile
@@ -310,3 +311,9 @@ liberty-check:
 	    $(call liberty_compare,txdfe,$${corner}); } || status=1; \
 	done; \
 	exit $$status
+
+# static drop of both levels added per rail, from their sign-off reports
+ir-total:
+	@mkdir -p $(OWN)
+	python3 scripts/ir_total.py $(SIGNOFF_TILE)/report.json $(SIGNOFF_TOP)/report.json $(IR_LIMITS) | tee $(OWN)/ir_total.log
+
