@@ -238,8 +238,9 @@ scan-sim-tile: $(SCAN_SIM_NETLIST)
 
 
 
+
 # targets of the specification that sign-off does not measure, from the sign-off runs of both levels
-.PHONY: flat-timing clock-insertion liberty-check ir-total
+.PHONY: flat-timing clock-insertion liberty-check ir-total level-figures
 OWN := build/own
 SIGNOFF_TOP := build/signoff/txdfe
 SIGNOFF_TILE := build/signoff/txdfe_tile
@@ -317,3 +318,13 @@ ir-total:
 	@mkdir -p $(OWN)
 	python3 scripts/ir_total.py $(SIGNOFF_TILE)/report.json $(SIGNOFF_TOP)/report.json $(IR_LIMITS) | tee $(OWN)/ir_total.log
 
+# utilization, channels and SLVT share of the routed levels
+TILE_DB ?= $(TILE)/final.odb
+TOP_DB ?= $(TOP)/final.odb
+
+level-figures:
+	@mkdir -p $(OWN)
+	status=0; \
+	LEVEL=tile LEVEL_DB=$(TILE_DB) $(OPENROAD) scripts/level_figures.tcl 2>&1 | tee $(OWN)/level_tile.log || status=1; \
+	LEVEL=top LEVEL_DB=$(TOP_DB) $(OPENROAD) scripts/level_figures.tcl 2>&1 | tee $(OWN)/level_top.log || status=1; \
+	exit $$status
