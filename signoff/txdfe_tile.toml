@@ -70,3 +70,22 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[files]
+synth = "build/txdfe_tile/synth.v"
+odb = "build/txdfe_tile/final.odb"
+gds = "build/txdfe_tile/final.gds"
+
+# scan flip-flops are swapped in and stitched by location after placement, so the synthesized netlist and the
+# RTL have the scan ports with scan_out tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan is swapped in and stitched after synthesis, and the functional mode holds scan_en low"
+
+# the tile keeps the top's pair of test inputs, and its clock gates take their test enable from scan_en alone
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no tile logic reads test_mode, since the clock gates' test enable is scan_en"

@@ -34,6 +34,9 @@ set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
 # repair after the tree
 # hold carries 15 ps beyond the SDC's 8 ps, because flat timing of the macro sees hold inside the tile up to 6 ps
 # worse than the tile alone and routed parasitics move it again
+# no net drives more than 32 pins, because the scan enable's buffer tree ended in a BUFx24 on 151 pins over
+# 24 um, whose routed slew at SS was 0.52 ns against the SE pin's 0.32 ns while the placement estimate passed
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100

@@ -13,6 +13,22 @@ set_global_routing_layer_adjustment M2-M6 0.25
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
 
+# repair on the global routes
+# slew and hold are repaired again with the routes' own parasitics, and only the nets that legalization moved
+# are routed again
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
+set_max_fanout 32 [current_design]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+set_case_analysis 0 [get_ports scan_en]
+
 # timing on the global routes
 estimate_parasitics -global_routing
 sta::redirect_file_begin $reports/route_global_timing.rpt
