@@ -53,9 +53,12 @@ foreach port [all_inputs] {
   if {[get_full_name $port] ni $clock_ports} { lappend inputs $port }
 }
 
-proc worst_end {args} {
+# only register checks and output delays count, because an exception such as set_max_delay gives its
+# paths a required time that is no port timing
+proc worst_end {kind args} {
   set worst ""
   foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    if {![$end $kind]} continue
     if {$worst eq "" || [$end slack] < [$worst slack]} { set worst $end }
   }
   return $worst
@@ -77,7 +80,7 @@ foreach clock [all_clocks] {
   foreach port [all_outputs] {
     foreach edge {rise fall} {
       foreach {kind side} {output_max max output_min min} {
-        set end [worst_end -from $clock -${edge}_to $port -path_delay $side]
+        set end [worst_end is_output_delay -from $clock -${edge}_to $port -path_delay $side]
         if {$end ne ""} {
           puts $channel [join [list $kind [get_full_name $port] $clock_name $edge [ps [$end data_arrival_time]]] "\t"]
         }
@@ -90,11 +93,11 @@ foreach clock [all_clocks] {
   set_input_delay 0 -clock $clock $inputs
   foreach port $inputs {
     foreach edge {rise fall} {
-      set end [worst_end -${edge}_from $port -to $clock -path_delay max]
+      set end [worst_end is_check -${edge}_from $port -to $clock -path_delay max]
       if {$end ne ""} {
         puts $channel [join [list setup [get_full_name $port] $clock_name $edge [format %.3f [expr {$period - [ps [$end slack]]}]]] "\t"]
       }
-      set end [worst_end -${edge}_from $port -to $clock -path_delay min]
+      set end [worst_end is_check -${edge}_from $port -to $clock -path_delay min]
       if {$end ne ""} {
         puts $channel [join [list hold [get_full_name $port] $clock_name $edge [format %.3f [expr {-[ps [$end slack]]}]]] "\t"]
       }
