@@ -239,8 +239,9 @@ scan-sim-tile: $(SCAN_SIM_NETLIST)
 
 
 
+
 # targets of the specification that sign-off does not measure, from the sign-off runs of both levels
-.PHONY: flat-timing clock-insertion liberty-check ir-total level-figures
+.PHONY: own-checks flat-timing clock-insertion liberty-check ir-total level-figures
 OWN := build/own
 SIGNOFF_TOP := build/signoff/txdfe
 SIGNOFF_TILE := build/signoff/txdfe_tile
@@ -248,6 +249,9 @@ TOP_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
 TOP_SPEF_DIR ?= $(SIGNOFF_TOP)/parasitics
 TILE_NETLIST ?= $(SIGNOFF_TILE)/layout/final.v
 TILE_SPEF_DIR ?= $(SIGNOFF_TILE)/parasitics
+
+# all of them; make -k own-checks goes on past a failing one
+own-checks: flat-timing clock-insertion liberty-check ir-total level-figures
 
 # flat timing of both levels, one mode and corner a session
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(OWN)/flat \
@@ -294,7 +298,7 @@ TOP_SDC := constraints/txdfe_func.sdc
 
 liberty-check:
 	@mkdir -p $(LIBERTY)
-	grep -v -e '^set_driving_cell' -e '^set_load' constraints/txdfe_func.sdc > $(LIBERTY)/txdfe_views.sdc
+	grep -v -e '^set_driving_cell' -e '^set_load' $(TOP_SDC) > $(LIBERTY)/txdfe_views.sdc
 	status=0; \
 	python3 scripts/liberty_check.py wrapper $(TILE_NETLIST) txdfe_tile $(LIBERTY)/txdfe_tile_model.v || status=1; \
 	for corner in SS TT FF; do \
