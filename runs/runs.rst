@@ -4,7 +4,7 @@ Runs
 Every run that decided something, newest last.
 Times are in ps, areas in um2.
 Placement figures are at SS (0.63 V, 100 C) in ``func`` with 5% derate, 3% setup uncertainty and ideal clocks, hold at FF.
-No run has reached global routing yet, so overflow and DRC counts are not measured.
+Routed figures are sign-off's, with extracted parasitics and propagated clocks, and DRC is the router's count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +59,23 @@ No run has reached global routing yet, so overflow and DRC counts are not measur
      - not routed
      - not routed
      - 67,966 with tiles and SRAMs (73%)
+   * - tile_first_route
+     - 0578705
+     - tile, ``TAPS`` = 3
+     - routed, GDS and views, SIGNOFF FAIL (slew on the scan enable)
+     - +155.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,070 (57.0%)
+   * - tile_first_route
+     - 1a35a8a
+     - tile, ``TAPS`` = 3
+     - routed, GDS and views, SIGNOFF PASS
+     - +155.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,094 (57.3%)

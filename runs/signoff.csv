@@ -1,0 +1,15 @@
+name,figure,value
+txdfe_tile,bench_latency_cycles,14
+txdfe_tile,bench_samples_per_cycle,8
+txdfe_tile,cell_area_um2,4054.51
+txdfe_tile,core_area_um2,7139.72
+txdfe_tile,die_area_um2,7534.67
+txdfe_tile,excepted_endpoints,0
+txdfe_tile,exceptions,4
+txdfe_tile,hold_slack_ns,0.010919
+txdfe_tile,period_ns,1.111
+txdfe_tile,power_mw,2.9852
+txdfe_tile,setup_slack_ns,0.155062
+txdfe_tile,synth_cells,25182
+txdfe_tile,timed_endpoints,15936
+txdfe_tile,wire_length_um,147558
