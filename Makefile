@@ -95,7 +95,7 @@ tile-route: tile-cts
 	  $(TILE)/route.stamp flow/txdfe_tile/fill.tcl)
 
 # GDS from the final DEF with the platform's layer map, cells kept as instances of the platform's own layouts
-# the technology file is written beside the DEF, because KLayout finds its LEFs relative to the DEF's folder
+# the technology file names its LEFs relative to the DEF's folder, because KLayout looks for them from there
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 TILE_GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
