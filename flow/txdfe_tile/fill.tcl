@@ -3,7 +3,8 @@ read_db $::env(STAGE_INPUT)
 # filler in every gap
 # the taps stay where the floorplan put them, and the fillers are plain ones without decap, which added after
 # routing could break spacing to the wires
-# each threshold flavour needs its own fillers, because the placer fills a gap with the flavour of its neighbours
+# every threshold flavour gets its own fillers, because with LVT fillers alone the placer stops on the RVT
+# implant (DPL-0050)
 set fillers {}
 foreach flavour {L R SL} { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 filler_placement -prefix FILLER_ $fillers
