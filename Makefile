@@ -144,7 +144,7 @@ tile-views: tile-repair
 	  $(call tile_view,SS) && $(call tile_view,TT) && $(call tile_view,FF),\
 	  $(TILE)/repair.stamp flow/txdfe_tile/views.tcl constraints/txdfe_tile_func.sdc)
 
-# top, synthesized with the tile as a black box
+# top, synthesized with the tile as a black box, by the views of the routed tile
 TOP := build/txdfe
 TOP_RTL := $(call design_files,txdfe)
 TOP_ORFS := build/orfs/results/asap7/txdfe/base
@@ -152,13 +152,13 @@ TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/txdfe/config.mk WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
-top-synth: tile-views
+top-synth: tile-final-views
 	$(call stage,txdfe,synth,$(TOP)/synth.odb,\
 	  $(TOP_ORFS_MAKE) clean_synth synth && \
 	  cp $(TOP_ORFS)/1_synth.odb $(TOP)/synth.odb && \
 	  cp $(TOP_ORFS)/1_2_yosys.v $(TOP)/synth.v && \
 	  cp build/orfs/reports/asap7/txdfe/base/synth_stat.txt $(TOP)/reports/synth_stat.txt,\
-	  $(TOP_RTL) flow/txdfe/config.mk constraints/txdfe_func.sdc $(TILE)/views.stamp)
+	  $(TOP_RTL) flow/txdfe/config.mk constraints/txdfe_func.sdc $(TILE)/final_views.stamp)
 
 top_stage = STAGE_INPUT=$(TOP)/$(1).odb STAGE_OUTPUT=$(TOP)/$(2).odb STAGE_REPORTS=$(TOP)/reports \
   $(OPENROAD) flow/txdfe/$(2).tcl
@@ -185,6 +185,13 @@ top-place: top-scan
 top-repair: top-place
 	$(call stage,txdfe,repair,$(TOP)/repair.odb,$(call top_stage,place,repair),\
 	  $(TOP)/place.stamp flow/txdfe/repair.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
+
+.PHONY: top-cts
+
+top-cts: top-repair
+	$(call stage,txdfe,cts,$(TOP)/cts.odb,$(call top_stage,repair,cts),\
+	  $(TOP)/repair.stamp flow/txdfe/cts.tcl flow/txdfe/outline.tcl flow/txdfe/libraries.tcl flow/libraries.tcl \
+	  constraints/txdfe_func.sdc)
 
 # floorplan and scan targets of the placed top; this one always runs
 top-check: top-repair

@@ -14,9 +14,9 @@ export VERILOG_FILES = $(filter-out %/rtl/txdfe_tile.sv,$(addprefix $(TXDFE_ROOT
 export SYNTH_BLACKBOXES = txdfe_tile
 export SDC_FILE = $(TXDFE_ROOT)/constraints/txdfe_func.sdc
 
-# capture memory, and the placed tile's abstract and slow model from the tile-views stage
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TXDFE_ROOT)/build/txdfe_tile/views/txdfe_tile.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TXDFE_ROOT)/build/txdfe_tile/views/txdfe_tile_ss.lib
+# capture memory, and the routed tile's abstract and slow model from the tile-final-views stage
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TXDFE_ROOT)/build/txdfe_tile/final/txdfe_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TXDFE_ROOT)/build/txdfe_tile/final/txdfe_tile_ss.lib
 
 # synthesis, as for the tile
 export CORNER = WC
