@@ -44,6 +44,10 @@ Its sign-off run passed every check that applies, with lock, design, bench, cove
     PASS  slack        30 of 30 items passed, 157 s
     SIGNOFF PASS txdfe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
+The GDS was then streamed again from the same database and DEF (commit c3c772d), and a third run on it passed the record check as well::
+
+    SIGNOFF PASS txdfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
 The placed figures come from the flow with ideal clocks, and the routed ones from sign-off, which times one corner a session with extracted parasitics and propagated clocks.
 In the second build the flow measured +149.6 ps setup and +13.3 ps hold after the tree, and +139.4 ps and +12.3 ps on the global routes.
 Its stages took 238 s for the tree, 1,923 s for routing (18 minutes of it detailed routing), 6 s for fill, 11 s for the GDS and 212 s for the views, and sign-off took 14 minutes.
