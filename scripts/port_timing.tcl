@@ -55,11 +55,13 @@ foreach port [all_inputs] {
 
 # only register checks and output delays count, because an exception such as set_max_delay gives its
 # paths a required time that is no port timing
-proc worst_end {kind args} {
-  set worst ""
-  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+# one search serves both the latest and the earliest path, kept apart by the path end's side
+proc worst_ends {kind args} {
+  set worst [dict create]
+  foreach end [find_timing_paths {*}$args -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
     if {![$end $kind]} continue
-    if {$worst eq "" || [$end slack] < [$worst slack]} { set worst $end }
+    set side [$end min_max]
+    if {![dict exists $worst $side] || [$end slack] < [[dict get $worst $side] slack]} { dict set worst $side $end }
   }
   return $worst
 }
@@ -79,10 +81,11 @@ foreach clock [all_clocks] {
   set_output_delay 0 -clock $clock [all_outputs]
   foreach port [all_outputs] {
     foreach edge {rise fall} {
+      set ends [worst_ends is_output_delay -from $clock -${edge}_to $port]
       foreach {kind side} {output_max max output_min min} {
-        set end [worst_end is_output_delay -from $clock -${edge}_to $port -path_delay $side]
-        if {$end ne ""} {
-          puts $channel [join [list $kind [get_full_name $port] $clock_name $edge [ps [$end data_arrival_time]]] "\t"]
+        if {[dict exists $ends $side]} {
+          set arrival [ps [[dict get $ends $side] data_arrival_time]]
+          puts $channel [join [list $kind [get_full_name $port] $clock_name $edge $arrival] "\t"]
         }
       }
     }
@@ -93,13 +96,14 @@ foreach clock [all_clocks] {
   set_input_delay 0 -clock $clock $inputs
   foreach port $inputs {
     foreach edge {rise fall} {
-      set end [worst_end is_check -${edge}_from $port -to $clock -path_delay max]
-      if {$end ne ""} {
-        puts $channel [join [list setup [get_full_name $port] $clock_name $edge [format %.3f [expr {$period - [ps [$end slack]]}]]] "\t"]
+      set ends [worst_ends is_check -${edge}_from $port -to $clock]
+      if {[dict exists $ends max]} {
+        set setup [format %.3f [expr {$period - [ps [[dict get $ends max] slack]]}]]
+        puts $channel [join [list setup [get_full_name $port] $clock_name $edge $setup] "\t"]
       }
-      set end [worst_end is_check -${edge}_from $port -to $clock -path_delay min]
-      if {$end ne ""} {
-        puts $channel [join [list hold [get_full_name $port] $clock_name $edge [format %.3f [expr {-[ps [$end slack]]}]]] "\t"]
+      if {[dict exists $ends min]} {
+        set hold [format %.3f [expr {-[ps [[dict get $ends min] slack]]}]]
+        puts $channel [join [list hold [get_full_name $port] $clock_name $edge $hold] "\t"]
       }
     }
   }
