@@ -77,6 +77,10 @@ FF                    13.41 ps           6.35 ps
 With the SDC fixed, only SS misses, on the earliest clock-to-output of ``cap_data[63]``.
 The views without ``set_load`` were written outside make to find the cause and are not hand-off views.
 
+The macro's part of ``liberty-check`` was run once at SS on a development copy of the top with its clock tree built, before routing, with SPEF estimated from placement.
+Its model, written from the SDC copy without ``set_load``, matched the flat timing of that copy on all 2,005 arcs of both clocks: setup and hold exactly, the latest clock-to-output to within 0.20 ps, and the earliest clock-to-output only to 28.15 ps (``sync_out[0]`` falling).
+The model took 199 s and the flat measurement 1,492 s, so the three corners of the routed top take more than an hour.
+
 Failing cases
 -------------
 
