@@ -36,13 +36,15 @@ set unannotated {}
 foreach line [split $annotation "\n"] {
   if {![string match " *" $line]} continue
   set name [string trim $line]
-  set net ""
   if {[get_pins -quiet $name] ne ""} {
     set net [get_nets -quiet -of_objects [get_pins $name]]
   } elseif {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
+  } else {
+    lappend unannotated $name
+    continue
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     lappend unannotated $name
   }
 }
