@@ -17,7 +17,7 @@ Target                  Measures
 ``level-figures``       tile utilization, channel widths and cells in the channels, SLVT share of each level
 ======================  ====================================================================================
 
-These were first run at commit 1a35a8a on the routed tile (``build/txdfe_tile/final.odb`` and its sign-off outputs of that commit).
+They were first run with the scripts of commit 1252662 on the routed tile of commit 1a35a8a (``build/txdfe_tile/final.odb``, its hand-off views in ``build/txdfe_tile/final/`` and its sign-off outputs).
 The top was not routed then, so every part that reads the routed top failed for its missing inputs, as it must.
 
 Results
