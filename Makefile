@@ -247,6 +247,7 @@ scan-sim-tile: $(SCAN_SIM_NETLIST)
 
 
 
+
 # targets of the specification that sign-off does not measure, from the sign-off runs of both levels
 .PHONY: own-checks flat-timing clock-insertion liberty-check ir-total level-figures
 OWN := build/own
@@ -260,14 +261,21 @@ TILE_SPEF_DIR ?= $(SIGNOFF_TILE)/parasitics
 # all of them; make -k own-checks goes on past a failing one
 own-checks: flat-timing clock-insertion liberty-check ir-total level-figures
 
+# the top's netlist and SPEF are read from run-time copies whose nets are named apart from its instances, because
+# OpenSTA takes a node such as clock_root:1 for a pin of the instance clock_root and drops that net's wiring
+NAMED := $(OWN)/named
+NAMED_NETLIST := $(NAMED)/$(notdir $(TOP_NETLIST))
+name_top = python3 scripts/net_names.py $(TOP_NETLIST) $(wildcard $(TOP_SPEF_DIR)/*.spef) --out $(NAMED)
+
 # flat timing of both levels, one mode and corner a session
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(OWN)/flat \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF_DIR)/$(2).spef \
+  TOP_NETLIST=$(NAMED_NETLIST) TOP_SPEF=$(NAMED)/$(2).spef \
   TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF_DIR)/$(2).spef \
   sta -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat/$(1)_$(2).log
 
 flat-timing:
 	@mkdir -p $(OWN)/flat
+	$(name_top)
 	status=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	  $(call flat_session,$${mode},$${corner}) || status=1; \
@@ -280,6 +288,7 @@ $(OWN)/flat/func_%_clock.tsv: scripts/flat_timing.tcl scripts/corner_libraries.t
   $(TOP_NETLIST) $(TOP_SPEF_DIR)/%.spef $(TILE_NETLIST) $(TILE_SPEF_DIR)/%.spef
 	@mkdir -p $(OWN)/flat
 	rm -f $@
+	$(name_top)
 	-$(call flat_session,func,$*)
 	test -s $@
 
@@ -295,7 +304,7 @@ LIBERTY_LIMIT ?= 10
 TILE_MODELS ?= $(TILE)/final
 port_session = PORT_DESIGN=$(1) PORT_CORNER=$(2) PORT_NETLISTS="$(3)" PORT_LIBERTY="$(4)" PORT_SPEF="$(5)" \
   PORT_BLOCK_SPEF="$(6)" PORT_SDC=$(7) PORT_OUT=$(8) sta -no_splash -exit scripts/port_timing.tcl > $(8).log 2>&1
-model_session = MODEL_CORNER=$(1) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF_DIR)/$(1).spef \
+model_session = MODEL_CORNER=$(1) TOP_NETLIST=$(NAMED_NETLIST) TOP_SPEF=$(NAMED)/$(1).spef \
   TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF_DIR)/$(1).spef MODEL_SDC=$(LIBERTY)/txdfe_views.sdc \
   MODEL_OUT=$(LIBERTY)/txdfe_$(2).lib sta -no_splash -exit scripts/timing_model.tcl > $(LIBERTY)/txdfe_$(2).log 2>&1
 liberty_compare = python3 scripts/liberty_check.py compare $(LIBERTY)/$(1)_routed_$(2).arcs $(LIBERTY)/$(1)_model_$(2).arcs \
@@ -314,11 +323,12 @@ liberty-check:
 	    $(call port_session,txdfe_tile_model,$${corner},$(LIBERTY)/txdfe_tile_model.v,$(TILE_MODELS)/txdfe_tile_$${lower}.lib,,,$(TILE_SDC),$(LIBERTY)/txdfe_tile_model_$${corner}.arcs) && \
 	    $(call liberty_compare,txdfe_tile,$${corner}); } || status=1; \
 	done; \
+	$(name_top) || status=1; \
 	python3 scripts/liberty_check.py wrapper $(TOP_NETLIST) txdfe $(LIBERTY)/txdfe_model.v || status=1; \
 	for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
 	  { $(call model_session,$${corner},$${lower}) && \
-	    $(call port_session,txdfe,$${corner},$(TILE_NETLIST) $(TOP_NETLIST),,$(TOP_SPEF_DIR)/$${corner}.spef,$(TILE_SPEF_DIR)/$${corner}.spef,$(TOP_SDC),$(LIBERTY)/txdfe_routed_$${corner}.arcs) && \
+	    $(call port_session,txdfe,$${corner},$(TILE_NETLIST) $(NAMED_NETLIST),,$(NAMED)/$${corner}.spef,$(TILE_SPEF_DIR)/$${corner}.spef,$(TOP_SDC),$(LIBERTY)/txdfe_routed_$${corner}.arcs) && \
 	    $(call port_session,txdfe_model,$${corner},$(LIBERTY)/txdfe_model.v,$(LIBERTY)/txdfe_$${lower}.lib,,,$(TOP_SDC),$(LIBERTY)/txdfe_model_$${corner}.arcs) && \
 	    $(call liberty_compare,txdfe,$${corner}); } || status=1; \
 	done; \
