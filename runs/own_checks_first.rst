@@ -81,6 +81,21 @@ The macro's part of ``liberty-check`` was run once at SS on a development copy o
 Its model, written from the SDC copy without ``set_load``, matched the flat timing of that copy on all 2,005 arcs of both clocks: setup and hold exactly, the latest clock-to-output to within 0.20 ps, and the earliest clock-to-output only to 28.15 ps (``sync_out[0]`` falling).
 The model took 199 s and the flat measurement 1,492 s, so the three corners of the routed top take more than an hour.
 
+Flat sessions on the top's clock tree
+-------------------------------------
+
+The flat sessions were tried on the top's clock tree stage (``build/txdfe/cts.odb`` of commit 1c53360), with its netlist and a SPEF estimated from placement, since the top had no routed SPEF.
+The first session found 201 loaded clock nets without parasitics.
+The top's tree names each net after the buffer that drives it (``clock_root``, ``clock_gate_tap_3_delay_66``), and OpenSTA reads a SPEF node such as ``clock_root:1`` as a pin of the instance ``clock_root``, so it drops that net's wiring.
+
+::
+
+    Warning 1652: build/own/dev/cts_spef/SS.spef line 242943, pin clock_gate_tap_3_delay_66:0 not found.
+    annotation: 201 loaded nets without parasitics clock_branch/Y clock_south_0/A clock_south_1/A ...
+
+The flat, model and port sessions now read the top from run-time copies of its netlist and SPEF in which such nets are renamed (``scripts/net_names.py``), and the same session then reported every loaded net annotated.
+The SPEF that the placement estimate writes gives the tree about a third more delay than the flow's own estimate (the tiles' clock pins at 526 ps at SS, where the clock tree stage reports 388 ps), so the figures of these sessions are not quoted as the design's.
+
 Failing cases
 -------------
 
@@ -88,7 +103,7 @@ Every target was seen to fail on a bad input before these runs.
 
 * ``flat-timing``: a missing netlist (``TOP_NETLIST=build/own/dev/missing.v``) stops each session with ``FLAT FAIL``.
   On a development copy of the top with a built clock tree and SPEF estimated from placement, the session failed on 201 loaded clock nets without parasitics, whose node names the estimated SPEF writes ambiguously.
-* ``clock-insertion``: on that copy, the skew of the top's own flip-flops was over its 50 ps share.
+* ``clock-insertion``: on the clock tree stage with the estimated SPEF, the insertion (812.6 ps at SS) and the skew of the top's own flip-flops (113.0 ps) failed.
   ``CLOCK_LIMITS="--skew-limit 20"`` tightens a limit in the same way.
 * ``liberty-check``: fails on the tile as it stands, and ``LIBERTY_LIMIT`` sets a tighter bound.
 * ``ir-total``: a missing top report fails, and so does a copy of the tile's report with one drop text replaced, or ``IR_LIMITS="--tile-limit 0.15"``.
