@@ -77,7 +77,7 @@ FF                    13.41 ps           6.35 ps
 With the SDC fixed, only SS misses, on the earliest clock-to-output of ``cap_data[63]``.
 The views without ``set_load`` were written outside make to find the cause and are not hand-off views.
 
-The macro's part of ``liberty-check`` was run once at SS on a development copy of the top with its clock tree built, before routing, with SPEF estimated from placement.
+The macro's part of ``liberty-check`` was run once at SS on an earlier clock tree of the top, before routing, with SPEF estimated from placement.
 Its model, written from the SDC copy without ``set_load``, matched the flat timing of that copy on all 2,005 arcs of both clocks: setup and hold exactly, the latest clock-to-output to within 0.20 ps, and the earliest clock-to-output only to 28.15 ps (``sync_out[0]`` falling).
 The model took 199 s and the flat measurement 1,492 s, so the three corners of the routed top take more than an hour.
 
@@ -102,7 +102,7 @@ Failing cases
 Every target was seen to fail on a bad input before these runs.
 
 * ``flat-timing``: a missing netlist (``TOP_NETLIST=build/own/dev/missing.v``) stops each session with ``FLAT FAIL``.
-  On a development copy of the top with a built clock tree and SPEF estimated from placement, the session failed on 201 loaded clock nets without parasitics, whose node names the estimated SPEF writes ambiguously.
+  On the top's clock tree stage, the session failed on 201 loaded clock nets without parasitics before the nets were renamed.
 * ``clock-insertion``: on the clock tree stage with the estimated SPEF, the insertion (812.6 ps at SS) and the skew of the top's own flip-flops (113.0 ps) failed.
   ``CLOCK_LIMITS="--skew-limit 20"`` tightens a limit in the same way.
 * ``liberty-check``: fails on the tile as it stands, and ``LIBERTY_LIMIT`` sets a tighter bound.
