@@ -114,4 +114,4 @@ Not checked
 
 The flat timing, the clock insertion and skew across both levels, the sum of the static drops and the macro's Liberty models need the routed top and its sign-off run, which did not exist.
 The macro's models and ``clock-insertion`` are therefore untried on a routed top.
-The tile's sign-off run of this commit had not finished when these figures were taken, so its drop figures are not quoted here.
+The tile's own share is known from its sign-off run (SIGNOFF PASS): 0.201% on VDD and 0.189% on VSS, against its 1%, while ``make ir-total`` still fails for the missing report of the top.
