@@ -9,42 +9,47 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 
 ![The macro placed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the DAC registers in the south strip](doc/images/txdfe_placed.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and placed on the designed floorplan, and the testbench passes at both levels.
-The tile is also routed, with its clock tree, GDS and hand-off views; the top's clock tree and routing and the sign-off runs of layout and timing are under way.
+**Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9).
+The top is placed on the designed floorplan and has its designed clock trunk and trees; its routing, GDS and sign-off run are still to come, so the macro as a whole is not signed off.
 Each row below names the run and commit of its figure.
 
 ## Targets and results
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | routed WNS +155.9 ps (router's own extraction, not yet sign-off's) | tile route, 0578705 |
-| core clock, top | 1.111 ns | placed WNS +24.6 ps, TNS 0 (ideal clocks, placed tile's views) | top placement, 4c12b00 |
-| hold at FF | 8 ps uncertainty | tile routed +5.4 ps; top placed +11.3 ps | 0578705, 4c12b00 |
-| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | early sign-off PARTIAL with no failure, tile and top placed | `make tile-early top-early`, 4c12b00 |
-| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | tile tree 196 to 227 ps at SS; top tree not built | tile clock tree, 2e7c084 |
-| core clock skew | 100 ps (50 ps inside a level) | tile 31 ps at SS; top not built | tile clock tree, 2e7c084 |
-| tile utilization | 58% | 52.6% after placement and repair, before the clock tree | tile placement, 661a95f |
-| channels between tiles | 12 um | 5.994 um, free of cells | top placement, 4c12b00 |
-| SLVT share | 35% of cells | 14.4% in the tile | tile placement, 661a95f |
-| static IR drop per rail | 3% (tile 1%, top 2%) | not measured | |
-| stream beat to DAC code | 16 cycles, equal in all chains | 14 cycles, equal in all chains | bench `test=workload`, 5d676b7 |
-| throughput | 8 complex samples per cycle | 8 | bench `test=workload`, 5d676b7 |
-| Liberty models against the routed macro | 10 ps | not measured | |
-| cells | tile 26,000, top 12,000 | tile 25,182 synthesized and 26,855 placed (`TAPS` = 3); top 15,356 placed, of which 3,468 taps and 3,741 repair buffers; about 230,000 in the macro | 661a95f, 4c12b00 |
+| core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | setup slack +155.1 ps, TNS 0, routed and extracted (sign-off) | tile sign-off, a29dcc9 |
+| core clock, top | 1.111 ns | WNS +17.3 ps after the clock tree on placement parasitics; not routed | top clock tree, 1c53360 |
+| hold at FF | 8 ps uncertainty | tile +10.9 ps (sign-off); top +7.6 ps after the tree, placement parasitics | a29dcc9, 1c53360 |
+| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | tile: sign-off timing passes; top: early sign-off PARTIAL with no failure on the placed top | a29dcc9, 4c12b00 |
+| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | tile tree mean 208 ps at SS (sign-off); top flip-flops 545 to 623 ps and tile flip-flops 561 ps at SS on placement parasitics, over the limit | a29dcc9, 1c53360 |
+| core clock skew | 100 ps (50 ps inside a level) | tile 36.5 ps (sign-off); over both levels not measured on a routed top | a29dcc9 |
+| tile utilization | 58% | 57.3% routed | tile sign-off, a29dcc9 |
+| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures` on the placed top, 4c12b00 |
+| SLVT share | 35% of cells | tile 13.0% routed, top 16.8% placed | `make level-figures`, 1a35a8a and 4c12b00 |
+| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.20% on VDD, 0.19% on VSS; top not measured | tile sign-off, a29dcc9 |
+| stream beat to DAC code | 16 cycles, equal in all chains | 14 cycles, equal in all chains | bench `test=workload`, every run since 5d676b7 |
+| throughput | 8 complex samples per cycle | 8 | bench `test=workload`, every run since 5d676b7 |
+| Liberty models within 10 ps of the routed level | 10 ps | tile views 28.6 ps at SS, 18.9 at TT, 13.4 at FF on clock-to-output (fails); macro models not written yet | `make liberty-check`, 1a35a8a |
+| cells | tile 26,000, top 12,000 | tile 25,182 synthesized, 28,601 routed with taps, clock and hold buffers (`TAPS` = 3); top 15,356 placed, of which 3,468 taps and 3,741 repair buffers | a29dcc9, 4c12b00 |
+
+Figures that rest on the SRAMs' typical-only view (the top's timing, power and drop) are estimates.
 
 ## What is closed and what is open
 
 Closed:
-- specification, reference model and testbench (12 runs, about 30 s together), passing at both levels, with 100% line and branch coverage and 28 of 30 and 20 of 20 mutants caught;
+- specification, reference model and testbench (12 runs, about 30 s together), passing at both levels, with 100% line and branch coverage and 29 of 30 and 20 of 20 mutants caught;
 - RTL of both levels at full size, `TAPS` = 3;
 - constraints per level and mode, and the early sign-off of both placed levels;
-- both levels placed on the designed floorplan (532.278 um by 177.66 um) within the placed timing target, with their floorplan and scan checks;
-- the four-state reset simulation (`make reset-sim`) and the scan shift through the placed tile's two chains (`make scan-sim-tile`).
+- both levels placed on the designed floorplan (532.278 um by 177.66 um), with their floorplan and scan checks;
+- the tile routed to GDS with its hand-off views, and its whole sign-off run (SIGNOFF PASS);
+- the four-state reset simulation (`make reset-sim`) and the scan shift through the tile's two chains (`make scan-sim-tile`).
 
-Open:
-- the top's clock tree, routing and GDS, and the full sign-off at both levels;
-- the project's own checks of flat timing, insertion and skew over both levels, IR drop with each tile's current, Liberty agreement, and the scan shift through the top's 17 chains;
-- two surviving mutants, each to get a better test;
+Open (each own check's miss is listed in `signoff/pending`):
+- the top's routing, GDS and whole sign-off run, and `make signoff` from a clean checkout;
+- clock insertion over both levels, over 600 ps at the top's tree stage (623 ps on placement parasitics);
+- the tile's Liberty views miss the 10 ps agreement on clock-to-output; the cause is known (the views' SDC copy keeps `set_load`), the fix is not yet run;
+- flat timing, IR drop across the levels and the scan shift through the top's 17 chains, which wait for the routed top;
+- one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
 - the reset synchronizers' second stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear);
 - RTL freeze.
 
@@ -55,7 +60,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it lies.
 
 - `make test` is the test command that CI runs (`.ci/run` installs what it needs first).
   It runs the model's tests, the locked limits, the bench at both levels, the mutants, the tile's flow through placement and its checks, and the early sign-off of both levels.
-- `make tile` builds the tile through timing repair and checks it. Each stage runs again only when the content of its inputs changes.
+- `make tile` builds the tile through timing repair and checks it, `make tile-signoff` takes it to GDS and runs its sign-off, and `make -k own-checks` runs the project's own checks. Each stage runs again only when the content of its inputs changes.
 - `build/` holds every result. Make it a link to a folder under `/var/cache` before the first run.
 
 | Folder | Contents |
