@@ -186,12 +186,42 @@ top-repair: top-place
 	$(call stage,txdfe,repair,$(TOP)/repair.odb,$(call top_stage,place,repair),\
 	  $(TOP)/place.stamp flow/txdfe/repair.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
 
-.PHONY: top-cts
+.PHONY: top-cts top-route top-gds top-signoff top-route-image
 
 top-cts: top-repair
 	$(call stage,txdfe,cts,$(TOP)/cts.odb,$(call top_stage,repair,cts),\
 	  $(TOP)/repair.stamp flow/txdfe/cts.tcl flow/txdfe/outline.tcl flow/txdfe/libraries.tcl flow/libraries.tcl \
 	  constraints/txdfe_func.sdc)
+
+top-route: top-cts
+	$(call stage,txdfe,route,$(TOP)/route.odb,\
+	  STAGE_INPUT=$(TOP)/cts.odb STAGE_OUTPUT=$(TOP)/route.odb STAGE_REPORTS=$(TOP)/reports \
+	  $(ROUTE_OPENROAD) flow/txdfe/route.tcl,\
+	  $(TOP)/cts.stamp flow/txdfe/route.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
+	$(call stage,txdfe,fill,$(TOP)/final.odb,\
+	  STAGE_INPUT=$(TOP)/route.odb STAGE_OUTPUT=$(TOP)/final.odb $(OPENROAD) flow/txdfe/fill.tcl,\
+	  $(TOP)/route.stamp flow/txdfe/fill.tcl)
+
+# GDS of the top with the routed tile's GDS merged in, and the SRAMs left as empty cells, because the platform
+# has no layout of fakeram_256x64
+TOP_LEFS := $(TILE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(FINAL)/txdfe_tile.lef
+
+top-gds: top-route tile-gds
+	$(call stage,txdfe,gds,$(TOP)/final.gds,\
+	  mkdir -p $(TOP)/gds && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(TOP)/gds/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP) && \
+	  GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=txdfe -rd in_def=$(TOP)/final.def \
+	    -rd in_files="$(TILE_GDS_CELLS) $(TILE)/final.gds" -rd seal_file= -rd out_file=$(TOP)/final.gds \
+	    -rd tech_file=$(TOP)/gds/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,\
+	  $(TOP)/fill.stamp $(TILE)/gds.stamp)
+
+top-signoff: top-gds
+	signoff run signoff/txdfe.toml --out build/signoff/txdfe
+
+# layout picture of the routed top
+top-route-image: top-route
+	$(call layout_image,$(TOP)/final.odb,doc/images/txdfe_routed.png,1600)
 
 # floorplan and scan targets of the placed top; this one always runs
 top-check: top-repair
@@ -242,6 +272,11 @@ $(SCAN_SIM)/txdfe_tile.v: $(TILE)/repair.odb
 
 scan-sim-tile: $(SCAN_SIM_NETLIST)
 	python3 tests/scan_sim/scan_sim.py $(SCAN_SIM_NETLIST) --out $(SCAN_SIM)/$(basename $(notdir $(SCAN_SIM_NETLIST)))
+
+
+
+
+
 
 
 

@@ -300,6 +300,12 @@ for {set round 0} {$round < 6} {incr round} {
     for {set i 0} {$i < -$count} {incr i} { remove_delay $tap }
   }
 }
+
+# the placed tree keeps its cells through every later repair, which would otherwise take out the delay chains to
+# gain setup on the paths that they launch, and so move the taps by up to 100 ps
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 global_connect
 detailed_placement
 
