@@ -9,6 +9,14 @@ filler_placement -prefix FILLER_ $fillers
 global_connect
 check_placement -verbose
 
+# nets named apart from instances
+# the placed clock tree gives each buffer's output net the buffer's own name, which Yosys refuses in a netlist
+# and OpenSTA confuses with the buffer's pins in a SPEF, so those nets take a suffix
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
+}
+
 # final database and DEF, written before any extraction
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def
