@@ -6,13 +6,18 @@ read_db $::env(STAGE_INPUT)
 set fillers {}
 foreach flavour {L R SL} { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 filler_placement -prefix FILLER_ $fillers
-global_connect
 check_placement -verbose
+
+# supplies of every cell
+# the tree stage marks its placed clock cells as not to be touched before it connects supplies, and global_connect
+# skips such cells, which left the delay chains' supply pins on no net, so the mark is cleared here first
+set block [ord::get_db_block]
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+global_connect
 
 # nets named apart from instances
 # the placed clock tree gives each buffer's output net the buffer's own name, which Yosys refuses in a netlist
 # and OpenSTA confuses with the buffer's pins in a SPEF, so those nets take a suffix
-set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
