@@ -79,3 +79,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0
      - 4,094 (57.3%)
+   * - top_first_route
+     - bb3581f
+     - top
+     - routed, fill and GDS, whole sign-off run with misses (drc not finished)
+     - +17.1 at sign-off in ``func``
+     - 0 in ``func``
+     - -38.2 at sign-off
+     - 0
+     - 0
+     - 68,372 with tiles and SRAMs (73%)
