@@ -7,7 +7,7 @@ Firmware on a 300 MHz AHB-Lite fabric loads the gain and DAC-level tables in eve
 The design has two levels: `txdfe_tile` (one chain, hardened once and placed eight times) and the top `txdfe` (stream feeders, control, capture memory, sync bus, DAC registers).
 The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.rst`), the ports and registers (`doc/interface.rst`), the review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 
-![The macro placed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the DAC registers in the south strip](doc/images/txdfe_placed.png)
+![The macro routed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
 **Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9).
 The top is routed to GDS with its designed clock trunk and trees (commit 6562adc, `runs/top_first_route.rst`); its first whole sign-off run found the misses listed in `signoff/pending` and was stopped during drc, so the macro as a whole is not signed off.
