@@ -110,14 +110,16 @@ tile-gds: tile-route
 	    -r $(FLOW_HOME)/util/def2stream.py,\
 	  $(TILE)/fill.stamp)
 
-# hand-off views of the routed tile, one corner a session
+# hand-off views of the routed tile, one corner a session, from an SDC without set_driving_cell and set_load,
+# because write_timing_model counts the clock port's driver into every arc, and adds its own load table to a
+# clock-to-output that already carries the SDC's load
 FINAL := $(TILE)/final
 tile_final_view = STAGE_INPUT=$(TILE)/final.odb VIEW_DIR=$(FINAL) VIEW_PROCESS=$(1) $(OPENROAD) flow/txdfe_tile/final_views.tcl
 
 tile-final-views: tile-route
 	$(call stage,txdfe_tile,final_views,$(FINAL)/txdfe_tile_ff.lib,\
 	  mkdir -p $(FINAL) && \
-	  grep -v '^set_driving_cell' constraints/txdfe_tile_func.sdc > $(FINAL)/txdfe_tile_views.sdc && \
+	  grep -v -e '^set_driving_cell' -e '^set_load' constraints/txdfe_tile_func.sdc > $(FINAL)/txdfe_tile_views.sdc && \
 	  $(call tile_final_view,SS) && $(call tile_final_view,TT) && $(call tile_final_view,FF),\
 	  $(TILE)/fill.stamp flow/txdfe_tile/final_views.tcl constraints/txdfe_tile_func.sdc)
 
@@ -133,14 +135,15 @@ tile-early: tile-repair
 	signoff run signoff/txdfe_tile.toml --early $(TILE)/repair.odb --out build/signoff_early/txdfe_tile
 
 # abstract and timing models of the placed tile, which the top reads in place of its RTL
-# each corner has a session of its own, and the SDC loses its driving cell, which the model would count into every arc
+# each corner has a session of its own, and the SDC loses its driving cell, which the model would count into every
+# arc, and its output load, which the model's own load table would count again
 VIEWS := $(TILE)/views
 tile_view = STAGE_INPUT=$(TILE)/repair.odb VIEW_DIR=$(VIEWS) VIEW_PROCESS=$(1) $(OPENROAD) flow/txdfe_tile/views.tcl
 
 tile-views: tile-repair
 	$(call stage,txdfe_tile,views,$(VIEWS)/txdfe_tile_ff.lib,\
 	  mkdir -p $(VIEWS) && \
-	  grep -v '^set_driving_cell' constraints/txdfe_tile_func.sdc > $(VIEWS)/txdfe_tile_func.sdc && \
+	  grep -v -e '^set_driving_cell' -e '^set_load' constraints/txdfe_tile_func.sdc > $(VIEWS)/txdfe_tile_func.sdc && \
 	  $(call tile_view,SS) && $(call tile_view,TT) && $(call tile_view,FF),\
 	  $(TILE)/repair.stamp flow/txdfe_tile/views.tcl constraints/txdfe_tile_func.sdc)
 
@@ -198,23 +201,31 @@ top-route: top-cts
 	  STAGE_INPUT=$(TOP)/cts.odb STAGE_OUTPUT=$(TOP)/route.odb STAGE_REPORTS=$(TOP)/reports \
 	  $(ROUTE_OPENROAD) flow/txdfe/route.tcl,\
 	  $(TOP)/cts.stamp flow/txdfe/route.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
+	$(call stage,txdfe,eco,$(TOP)/eco.odb,\
+	  STAGE_INPUT=$(TOP)/route.odb STAGE_OUTPUT=$(TOP)/eco.odb STAGE_REPORTS=$(TOP)/reports \
+	  $(ROUTE_OPENROAD) flow/txdfe/eco.tcl,\
+	  $(TOP)/route.stamp flow/txdfe/eco.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
 	$(call stage,txdfe,fill,$(TOP)/final.odb,\
-	  STAGE_INPUT=$(TOP)/route.odb STAGE_OUTPUT=$(TOP)/final.odb $(OPENROAD) flow/txdfe/fill.tcl,\
-	  $(TOP)/route.stamp flow/txdfe/fill.tcl)
+	  STAGE_INPUT=$(TOP)/eco.odb STAGE_OUTPUT=$(TOP)/final.odb $(OPENROAD) flow/txdfe/fill.tcl,\
+	  $(TOP)/eco.stamp flow/txdfe/fill.tcl)
 
 # GDS of the top with the routed tile's GDS merged in, and the SRAMs left as empty cells, because the platform
 # has no layout of fakeram_256x64
+# the tile's via and fill cells are renamed in a copy first, because the top's DEF makes via cells of the same
+# names, and the merge would join the two (VIA_VIA12 with 6 shapes for 3 in the first top GDS)
 TOP_LEFS := $(TILE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(FINAL)/txdfe_tile.lef
 
 top-gds: top-route tile-gds
 	$(call stage,txdfe,gds,$(TOP)/final.gds,\
 	  mkdir -p $(TOP)/gds && \
+	  klayout -zz -rd in_file=$(TILE)/final.gds -rd out_file=$(TOP)/gds/txdfe_tile.gds -rd top=txdfe_tile \
+	    -rd prefix=txdfe_tile_ -rd libraries="$(TILE_GDS_CELLS)" -r scripts/gds_prefix.py && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(TOP)/gds/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP) && \
 	  GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=txdfe -rd in_def=$(TOP)/final.def \
-	    -rd in_files="$(TILE_GDS_CELLS) $(TILE)/final.gds" -rd seal_file= -rd out_file=$(TOP)/final.gds \
+	    -rd in_files="$(TILE_GDS_CELLS) $(TOP)/gds/txdfe_tile.gds" -rd seal_file= -rd out_file=$(TOP)/final.gds \
 	    -rd tech_file=$(TOP)/gds/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,\
-	  $(TOP)/fill.stamp $(TILE)/gds.stamp)
+	  $(TOP)/fill.stamp $(TILE)/gds.stamp scripts/gds_prefix.py)
 
 top-signoff: top-gds
 	signoff run signoff/txdfe.toml --out build/signoff/txdfe
@@ -272,6 +283,17 @@ $(SCAN_SIM)/txdfe_tile.v: $(TILE)/repair.odb
 
 scan-sim-tile: $(SCAN_SIM_NETLIST)
 	python3 tests/scan_sim/scan_sim.py $(SCAN_SIM_NETLIST) --out $(SCAN_SIM)/$(basename $(notdir $(SCAN_SIM_NETLIST)))
+
+# scan shift through the routed top's 17 chains, with the routed tile's netlist inlined into each of its eight
+# places and the SRAMs by their simulation model
+.PHONY: scan-sim-top
+$(SCAN_SIM)/txdfe.v: $(TOP)/final.odb
+	@mkdir -p $(SCAN_SIM)
+	SCAN_SIM_DB=$< SCAN_SIM_OUT=$@ $(OPENROAD) tests/scan_sim/write_netlist.tcl > $(SCAN_SIM)/write_netlist_top.log 2>&1
+
+scan-sim-top: $(SCAN_SIM)/txdfe.v
+	python3 tests/scan_sim/scan_sim.py $(SCAN_SIM)/txdfe.v $(FINAL)/txdfe_tile.v --model tests/models/sram_model.v \
+	  --out $(SCAN_SIM)/txdfe
 
 
 
@@ -383,4 +405,24 @@ level-figures:
 	status=0; \
 	LEVEL=tile LEVEL_DB=$(TILE_DB) $(OPENROAD) scripts/level_figures.tcl 2>&1 | tee $(OWN)/level_tile.log || status=1; \
 	LEVEL=top LEVEL_DB=$(TOP_DB) $(OPENROAD) scripts/level_figures.tcl 2>&1 | tee $(OWN)/level_top.log || status=1; \
+	exit $$status
+
+# the whole sign-off from the sources: both levels to GDS, the sign-off command at each level, and the project's
+# own checks; the tile's sign-off runs beside the top's build, and the wall time is written to build/signoff_time.txt
+# every part runs, and a failing one fails the target at the end
+.PHONY: signoff
+SIGNOFF_CORES := 4
+
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory tile-gds tile-final-views || exit 1; \
+	signoff run -j $(SIGNOFF_CORES) signoff/txdfe_tile.toml --out $(SIGNOFF_TILE) > build/signoff_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	wait $$tile || status=1; tail -n 1 build/signoff_tile.log; \
+	if [ $$status -eq 0 ]; then \
+	  signoff run -j $(SIGNOFF_CORES) signoff/txdfe.toml --out $(SIGNOFF_TOP) > build/signoff_top.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff_top.log; \
+	  $(MAKE) --no-print-directory -k own-checks scan-sim-tile scan-sim-top reset-sim || status=1; \
+	fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, status $$status" | tee build/signoff_time.txt; \
 	exit $$status

@@ -70,8 +70,15 @@ set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # each reset pin also clears the other domain's copy of its reset directly, and its 3 ns outside the macro
 # comes on top of the one core period inside
-set_max_delay 4111 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk_core]
-set_max_delay 4111 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks clk_fabric]
+# the pin's input delay is referred to the mean clock arrival at its own domain's flip-flops, which
+# -ignore_clock_latency does not take off, so the bound counts from that arrival too; with several corners
+# loaded, as in the flow's checks, the slow corner's arrival is taken
+proc shift_reset_bound {clock} {
+  if {[catch {mean_clock_arrival $clock} arrival]} { set arrival [mean_clock_arrival $clock slow] }
+  return [expr {4111 + $arrival}]
+}
+set_max_delay [shift_reset_bound clk_fabric] -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk_core]
+set_max_delay [shift_reset_bound clk_core] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks clk_fabric]
 
 # core to fabric crossings
 # the acknowledge, response and read data keep the same bound, and hold is left out for the same reason

@@ -35,7 +35,7 @@ gds = "build/txdfe/final.gds"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan is swapped in and stitched after synthesis, so each chain now reaches its tile's scan input through the top's flip-flops, and the functional mode holds scan_en low"
+reason = "scan is swapped in and stitched after synthesis, so each core chain runs on from its tile's scan output through the top's flip-flops to its scan_out pin, the fabric chain runs from scan_in[16] to scan_out[16], and the functional mode holds scan_en low"
 
 # AHB-Lite inputs that the slave never reads
 [[allow]]

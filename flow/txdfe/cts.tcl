@@ -73,6 +73,12 @@ set branch [place_buffer clock_branch $tree_buffer $middle $trunk_y $trunk]
 set north_y [expr {$south_strip + $tile_height + $halo + 0.3}]
 set riser [place_buffer clock_riser $tree_buffer $middle $trunk_y $trunk]
 set north_branch [place_buffer clock_north_branch $tree_buffer $middle $north_y $riser]
+
+# the two middle clock gate taps, whose trees hold the feeders' 1,663 gated flip-flops, hang on a branch of their
+# own beside the north branch, one stage ahead of the other taps: below the tap their path has two levels to the
+# gates, the gate and up to three levels under it, and on the half nodes they came 46 to 63 ps after the tiles'
+# flip-flops at SS, so that every tile clock pin took three delay buffers and the top's flip-flops reached 623 ps
+set gate_branch [place_buffer clock_gate_branch $tree_buffer $middle [expr {$north_y + 0.6}] $riser]
 set south_taps {}
 set north_taps {}
 set gate_taps {}
@@ -92,7 +98,8 @@ foreach {side root y} [list south $branch $trunk_y north $north_branch $north_y]
         lappend south_taps [place_buffer clock_south_tap_[expr {$pair / 2}] $tree_buffer $quarter_x $y $half_net]
       } else {
         lappend north_taps $quarter_net
-        lappend gate_taps [place_buffer clock_gate_tap_[expr {$pair / 2}] $tree_buffer $quarter_x $y $half_net]
+        set gate_root [expr {$pair == 2 || $pair == 4 ? $gate_branch : $half_net}]
+        lappend gate_taps [place_buffer clock_gate_tap_[expr {$pair / 2}] $tree_buffer $quarter_x $y $gate_root]
       }
     }
   }
@@ -131,7 +138,8 @@ foreach inst [$block getInsts] {
 # LVT buffers throughout, the root nets with default rules, since their double spacing stops repair after the
 # tree (ODB-0445), and no dummy loads, because the tree builder stops when it adds them (CTS-0118)
 # the nets behind the clock gates are listed too, since the builder leaves them without a tree otherwise, and
-# clusters of up to 24 flip-flops within 60 um keep the tree below a gate to two levels, and the leaf slew low
+# clusters of up to 24 flip-flops within 40 um keep the leaf slew low: within 60 um, leaves of 8 flip-flops
+# below the feeders' gates drove up to 30 fF and read 103.7 ps of slew at TT on the routed wires
 # the fabric clock gets its own tree
 set tree_nets [lmap net [concat $south_taps $north_taps $gate_taps] {$net getName}]
 foreach inst [$block getInsts] {
@@ -139,7 +147,7 @@ foreach inst [$block getInsts] {
 }
 lappend tree_nets [[[$block findBTerm ahb_hclk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # SRAM clock pins
@@ -303,10 +311,11 @@ for {set round 0} {$round < 6} {incr round} {
 
 # the placed tree keeps its cells through every later repair, which would otherwise take out the delay chains to
 # gain setup on the paths that they launch, and so move the taps by up to 100 ps
+# their supply pins are joined first, because global_connect skips a cell that is marked do not touch
+global_connect
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
-global_connect
 detailed_placement
 
 # port budgets against the built tree

@@ -23,13 +23,19 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# macro grids
+# their halo is 0.1 um short of the placement halo, because the rail of the row next to a macro lies on the
+# placement halo's edge, and a grid halo that reaches it cuts that rail's vias up to M7: the last row of the south
+# strip and the first of the top strip kept 4 of 49 via stacks each, and read 17.2% of drop on VDD and 6.2% on VSS
+set grid_halo [expr {$halo - 0.1}]
+
 # tiles, whose M6 straps are their supply pins
-define_pdn_grid -macro -name tiles -cells txdfe_tile -halo [list $halo $halo $halo $halo]
+define_pdn_grid -macro -name tiles -cells txdfe_tile -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs, whose supply pins are M4 rails across the macro
 # M5 and M6 straps of their own turn them twice to meet M7, which runs parallel to M5
-define_pdn_grid -macro -name srams -cells fakeram_256x64 -halo [list $halo $halo $halo $halo]
+define_pdn_grid -macro -name srams -cells fakeram_256x64 -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}

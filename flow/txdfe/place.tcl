@@ -107,17 +107,26 @@ proc serpentine {flops} {
   return $order
 }
 
-# the chain ends on a tile's scan input, or on its own scan_out pin, which the last flip-flop takes over from the
-# tie cell of the RTL
-proc stitch {chain flops tile_input} {
+# a core chain leaves its tile's scan output, which the RTL joins straight to the chain's scan_out pin, and runs
+# on through the top's flip-flops to that pin; the fabric chain starts at its own scan_in pin and ends on its
+# scan_out pin, which the last flip-flop takes over from the tie cell of the RTL
+# the tiles' scan inputs stay on the scan_in pins as in the RTL, so the tiles' inputs match the RTL in
+# equivalence, and only the scan_out pins, which [[inserted]] names, change their drivers
+proc stitch {chain flops tile_output} {
   set block [ord::get_db_block]
-  set input [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$input getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $input connect $previous
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie [$port getNet]
+  if {$tile_output ne ""} {
+    set previous [$tile_output getNet]
+    if {$previous eq "NULL"} { error "[[$tile_output getInst] getName]/[[$tile_output getMTerm] getName] is not connected" }
+  } else {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in_$chain"]
+      $input connect $previous
+    }
   }
-  if {$tile_input ne ""} { $tile_input disconnect }
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set output [$flop findITerm QN]
@@ -126,16 +135,10 @@ proc stitch {chain flops tile_input} {
     }
     set previous [$output getNet]
   }
-  if {$tile_input ne ""} {
-    $tile_input connect $previous
-    puts "scan chain $chain: [llength $flops] top flip-flops, then [[$tile_input getInst] getName]/[[$tile_input getMTerm] getName]"
-    return
-  }
-
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set tie [$port getNet]
   $port disconnect
   $port connect $previous
+
+  # a tie cell or port buffer left without loads goes
   if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0} {
     set loads [lmap iterm [$tie getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {![llength $loads]} {
@@ -143,18 +146,22 @@ proc stitch {chain flops tile_input} {
       odb::dbNet_destroy $tie
     }
   }
-  puts "scan chain $chain: [llength $flops] flip-flops"
+  if {$tile_output ne ""} {
+    puts "scan chain $chain: [[$tile_output getInst] getName]/[[$tile_output getMTerm] getName], then [llength $flops] top flip-flops"
+  } else {
+    puts "scan chain $chain: [llength $flops] flip-flops"
+  }
 }
 
 # core chains
-# the core flip-flops are cut by x into 16 segments of equal length, and segment 2k+j leads into chain j of tile k
+# the core flip-flops are cut by x into 16 segments of equal length, and segment 2k+j follows chain j of tile k
 set core [lmap entry [lsort -integer -index 1 $core] {lindex $entry 0}]
 set segments [expr {2 * $tile_count}]
 for {set chain 0} {$chain < $segments} {incr chain} {
   set first [expr {$chain * [llength $core] / $segments}]
   set last [expr {($chain + 1) * [llength $core] / $segments - 1}]
   set tile [$block findInst "g_tile\\\[[expr {$chain / 2}]\\\].u_tile"]
-  stitch $chain [serpentine [lrange $core $first $last]] [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
+  stitch $chain [serpentine [lrange $core $first $last]] [$tile findITerm "scan_out\[[expr {$chain % 2}]\]"]
 }
 
 # fabric chain

@@ -23,8 +23,8 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $final/txdfe_tile_$corner.spef
 read_spef $final/txdfe_tile_$corner.spef
 
-# constraints of the built tree, from the copy without set_driving_cell, because the model would count the
-# clock port's driver into every arc
+# constraints of the built tree, from the copy without set_driving_cell and set_load, because the model would count the
+# clock port's driver into every arc, and its own load table on top of the SDC's load
 set ::clock_tree_built 1
 read_sdc $final/txdfe_tile_views.sdc
 set_propagated_clock [all_clocks]

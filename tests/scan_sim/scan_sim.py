@@ -243,7 +243,18 @@ def flatten(modules, top):
                             mapping[bit] = outer(net)
                 visit(child, f"{prefix}{instance.name}/", mapping)
             else:
-                pins = {pin: outer(net_name(text)) for pin, text in instance.pins.items() if text.strip()}
+                # a macro's bus pin joined to a list of nets becomes one pin a bit, most significant first
+                pins = {}
+                for pin, text in instance.pins.items():
+                    text = text.strip()
+                    if not text:
+                        continue
+                    if text.startswith("{") and text.endswith("}"):
+                        parts = [net_name(part) for part in re.split(r"\s*,\s*", text[1:-1].strip())]
+                        for bit, net in zip(range(len(parts) - 1, -1, -1), parts):
+                            pins[f"{pin}[{bit}]"] = outer(net)
+                    else:
+                        pins[pin] = outer(net_name(text))
                 instances.append(Instance(prefix + instance.name, instance.master, pins))
 
     visit(modules[top], "", None)

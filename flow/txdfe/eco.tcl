@@ -1,0 +1,101 @@
+read_db $::env(STAGE_INPUT)
+source $::env(TXDFE_ROOT)/flow/txdfe/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_propagated_clock [all_clocks]
+set reports $::env(STAGE_REPORTS)
+set block [ord::get_db_block]
+
+# repair on the routed wires
+# the routed database is extracted with the platform's rules, and its hold, slew and setup misses are mended by
+# new or resized cells, whose nets alone are routed again: on the first routed top, the top strip's tree took
+# 117 ps at FF on its routed wires where placement parasitics gave 57, and left hold 38.2 ps short at FF on
+# paths from the tiles into the capture registers, and two repeater nets across the tile row read 379 ps of slew
+
+proc extract {name} {
+  global reports
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $reports/$name.spef
+  foreach corner {slow fast} { read_spef -corner $corner $reports/$name.spef }
+}
+
+proc summary {title} {
+  puts "$title, setup at the slow corner, hold at the fast corner"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+define_process_corner -ext_model_index 0 X
+extract eco_before
+sta::redirect_file_begin $reports/eco_before.rpt
+summary "routed wires before the repair"
+sta::redirect_file_end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_before_hold.rpt
+
+# the test inputs are free, as in the tree stage, so that shift paths get their hold too
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+set_input_delay {*}[at_mean_arrival clk_core] 0 $test_inputs
+set_false_path -setup -from $test_inputs
+
+# cells as they stand, to find the new and the resized ones afterwards
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+
+# only the new and the resized cells move in legalization
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# the nets of every new or resized cell lose their wires and are routed again
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $rerouted] nets routed again"
+set_case_analysis 0 $test_inputs
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+global_connect
+
+# the result on newly extracted wires
+extract eco_after
+sta::redirect_file_begin $reports/eco_after.rpt
+summary "routed wires after the repair"
+sta::redirect_file_end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_after_hold.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_after_setup.rpt
+
+write_db $::env(STAGE_OUTPUT)
