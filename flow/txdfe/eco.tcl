@@ -29,6 +29,13 @@ proc summary {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# nets named apart from instances first, as in the fill stage: the placed tree names each buffer's output net
+# after the buffer, and OpenSTA takes such a SPEF node for the buffer's pin and drops the net's wiring, which
+# left the trunk ideal here (a 130 um stage in 11 ps at FF) and hold 37 ps better than sign-off's
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
+}
+
 define_process_corner -ext_model_index 0 X
 extract eco_before
 sta::redirect_file_begin $reports/eco_before.rpt
