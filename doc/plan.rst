@@ -100,6 +100,7 @@ Clock distribution
 The core clock enters at the south-west corner.
 One trunk runs east in the south strip to the middle of the die and branches there into a binary tree whose eight leaves are the tiles' clock pins, each at the same wire length from the branch point.
 A riser in the middle channel carries the clock to the top strip, where a second tree, the mirror of the first, feeds the stream feeders, the capture path and the SRAMs.
+The riser also drives a branch of its own for the two middle clock-gate taps, whose trees hold the feeders' gated registers: below a gate tap a path passes two buffer levels, the clock gate and up to three levels more, so these taps start one stage ahead of the others.
 The SRAMs' clock pins hang on this register tree, not on a separate macro tree.
 The DAC and sync registers in the south strip take their clock from the south tree.
 Both trees are built from placed buffers and are balanced to the tiles' internal insertion, so tile flip-flops and top flip-flops see the same arrival.
@@ -124,8 +125,9 @@ In ``test_mode`` both reset synchronizers are bypassed.
 Scan and clock gating
 ^^^^^^^^^^^^^^^^^^^^^
 
-Every flip-flop is scanned except the first stages of the reset synchronizers.
-Each tile has two chains, and each is extended in the top by a segment of nearby top registers, which gives 16 core chains (``scan_in[15:0]`` to ``scan_out[15:0]``).
+Every flip-flop is scanned except the stages of the reset synchronizers and the first stages of the handshake synchronizers, which have an asynchronous clear or must not end a chain.
+Each tile has two chains, and each is extended in the top by a segment of nearby top registers after the tile's scan output, which gives 16 core chains (``scan_in[15:0]`` to ``scan_out[15:0]``).
+The tiles' scan inputs stay on the ``scan_in`` pins, as in the RTL, so only the ``scan_out`` pins change their drivers when the chains are stitched.
 The fabric domain has a chain of its own (``scan_in[16]`` to ``scan_out[16]``), so no chain crosses a clock domain.
 
 Clock gates are the ASAP7 ``ICGx*`` cells behind the wrapper module ``txdfe_clock_gate``, with the test enable driven by ``scan_en``.

@@ -56,7 +56,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 
 # only the new and the resized cells move in legalization
 set changed {}
@@ -75,23 +75,23 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# the nets of every new or resized cell lose their wires and are routed again
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set rerouted [$net getName] $net
-  }
-}
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $rerouted] nets routed again"
+# routing again
+# the new cells stand among the old wires, and the router's incremental pass on the changed nets alone grew to
+# 356,000 violations halfway through its first iteration on the first routed top, so every signal net loses its
+# wires and is routed again along its guides, which global routing has renewed for the changed nets
 set_case_analysis 0 $test_inputs
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets routed again"
+detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
