@@ -22,6 +22,14 @@ foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
 
+# nets named like a port that they don't carry
+# stitching moves each core chain's scan_out pin from its tile's scan output to the chain's last flip-flop, and
+# the tile's net keeps the pin's name, which a netlist reads as a second driver of the pin (16 such nets)
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} { $net rename "[$net getName]_chain" }
+}
+
 # final database and DEF, written before any extraction
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def
