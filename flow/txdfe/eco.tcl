@@ -97,6 +97,10 @@ if {![design_is_routed]} {
 }
 global_connect
 
+# the database is written before the extraction below, because extract_parasitics drops the router's patches,
+# which left 14,259 minimum-area and 1,076 corner-spacing misses in sign-off's routing check
+write_db $::env(STAGE_OUTPUT)
+
 # the result on newly extracted wires
 extract eco_after
 sta::redirect_file_begin $reports/eco_after.rpt
@@ -104,5 +108,3 @@ summary "routed wires after the repair"
 sta::redirect_file_end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_after_hold.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_after_setup.rpt
-
-write_db $::env(STAGE_OUTPUT)
