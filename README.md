@@ -9,8 +9,9 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 
 ![The macro routed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
-**Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9).
-The top is routed to GDS with its designed clock trunk and trees (commit 6562adc, `runs/top_first_route.rst`); its first whole sign-off run found the misses listed in `signoff/pending` and was stopped during drc, so the macro as a whole is not signed off.
+**Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, and again in `make signoff` below).
+The top is routed to GDS with its designed clock trunk and trees and an ECO stage on the extracted wires (`runs/top_second_route.rst`).
+Its whole sign-off run meets setup and hold in both modes at SS, TT and FF, and leaves the open items of `signoff/pending`: signal slew on six repeater nets across the tile row, clock slew below the westmost feeder's clock gates, and IR drop at the SRAMs; the project's own checks add clock insertion and skew on routed wires, the tile views' agreement at SS and the drop of both levels together.
 Each row below names the run and commit of its figure.
 
 ## Targets and results
@@ -18,40 +19,41 @@ Each row below names the run and commit of its figure.
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | setup slack +155.1 ps, TNS 0, routed and extracted (sign-off) | tile sign-off, a29dcc9 |
-| core clock, top | 1.111 ns | setup +17.1 ps at SS in `func` (sign-off, routed); shift setup -63.2 ps on `core_rst_n` from its constraint | top sign-off checks, 6562adc |
-| hold at FF | 8 ps uncertainty | tile +10.9 ps (sign-off); top -38.2 ps at FF on 305 endpoints (fails, no hold repair after the tree) | a29dcc9, 6562adc |
-| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | tile: sign-off timing passes; top: early sign-off PARTIAL with no failure on the placed top | a29dcc9, 4c12b00 |
-| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | tile tree mean 208 ps at SS (sign-off); top flip-flops 545 to 623 ps and tile flip-flops 561 ps at SS on placement parasitics, over the limit | a29dcc9, 1c53360 |
-| core clock skew | 100 ps (50 ps inside a level) | tile 36.5 ps (sign-off); over both levels not measured on a routed top | a29dcc9 |
-| tile utilization | 58% | 57.3% routed | tile sign-off, a29dcc9 |
-| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures` on the placed top, 4c12b00 |
-| SLVT share | 35% of cells | tile 13.0% routed, top 16.8% placed | `make level-figures`, 1a35a8a and 4c12b00 |
-| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.20% on VDD, 0.19% on VSS; top 17.2% on VDD and 6.2% on VSS at clock cells beside the tile row (fails, cause not found) | a29dcc9, 6562adc |
+| core clock, top | 1.111 ns | setup +20.6 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off slack, da885af |
+| hold at FF | 8 ps uncertainty | tile +10.9 ps; top +6.7 ps (sign-off) | a29dcc9, da885af |
+| flat timing across both levels | setup and hold met | `func`: setup +20.6 ps at SS, hold +6.1 ps at FF; `shift`: setup +515 ps, hold +2.0 ps at FF; between the levels setup +161 ps, hold +6.6 ps | `make flat-timing`, da885af |
+| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | met at both levels (sign-off slack, every port constrained) | a29dcc9, da885af |
+| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 633.0 ps at SS over both levels (fails; the westmost feeder's gated flip-flops), 438.3 ps at FF; tile trees 211.5 ps at SS | `make clock-insertion`, da885af |
+| core clock skew | 100 ps (50 ps inside a level) | 117.9 ps at SS over both levels (fails), 90.6 ps at FF; inside the tile 41.3 ps, inside the top 95.9 ps (fails), between the levels' means 2.6 ps | `make clock-insertion`, da885af |
+| tile utilization | 58% | 57.3% routed | `make level-figures`, a29dcc9 |
+| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, da885af |
+| SLVT share | 35% of cells | tile 13.0%, top 11.8% routed | `make level-figures`, a29dcc9 and da885af |
+| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.20% on VDD, 0.19% on VSS; top 3.84% on VDD, 4.21% on VSS at the SRAMs (fails, estimate) | tile and top sign-off, a29dcc9 and da885af |
 | stream beat to DAC code | 16 cycles, equal in all chains | 14 cycles, equal in all chains | bench `test=workload`, every run since 5d676b7 |
 | throughput | 8 complex samples per cycle | 8 | bench `test=workload`, every run since 5d676b7 |
-| Liberty models within 10 ps of the routed level | 10 ps | tile views 28.6 ps at SS, 18.9 at TT, 13.4 at FF on clock-to-output (fails); macro models not written yet | `make liberty-check`, 1a35a8a |
-| cells | tile 26,000, top 12,000 | tile 25,182 synthesized, 28,601 routed with taps, clock and hold buffers (`TAPS` = 3); top 15,356 placed, of which 3,468 taps and 3,741 repair buffers | a29dcc9, 4c12b00 |
+| Liberty models within 10 ps of the routed level | 10 ps | tile views 13.18 ps at SS (fails), 8.93 ps at TT, 6.35 ps at FF | `make liberty-check`, 4cefca1 |
+| scan shift through every chain | all chains | tile 2 of 2, top 17 of 17 on the routed netlist with the tile inlined | `make scan-sim-tile`, `make scan-sim-top`, da885af |
+| no control output unknown after reset | four-state | passes | `make reset-sim`, every CI run |
+| cells | tile 26,000, top 12,000 | tile 25,182 synthesized, 28,601 routed; top 8,148 synthesized, 17,433 routed with taps, clock, repair and 780 ECO hold buffers | a29dcc9, da885af |
 
 Figures that rest on the SRAMs' typical-only view (the top's timing, power and drop) are estimates.
 
 ## What is closed and what is open
 
 Closed:
-- specification, reference model and testbench (12 runs, about 30 s together), passing at both levels, with 100% line and branch coverage and 29 of 30 and 20 of 20 mutants caught;
+- specification, reference model and testbench (12 runs, about 30 s together), passing at both levels, with 100% line and branch coverage (in CI) and 29 of 30 and 20 of 20 mutants caught;
 - RTL of both levels at full size, `TAPS` = 3;
 - constraints per level and mode, and the early sign-off of both placed levels;
-- both levels placed on the designed floorplan (532.278 um by 177.66 um), with their floorplan and scan checks;
-- the tile routed to GDS with its hand-off views, and its whole sign-off run (SIGNOFF PASS);
-- the four-state reset simulation (`make reset-sim`) and the scan shift through the tile's two chains (`make scan-sim-tile`).
+- both levels routed to GDS, the tile's hand-off views written one corner a session from an SDC without driving cell and load, and the whole sign-off run at both levels;
+- the four-state reset simulation (`make reset-sim`), the scan shift through every chain of both levels, flat timing in both modes, and `make signoff` from a clean checkout.
 
-Open (each own check's miss is listed in `signoff/pending`):
-- the top's sign-off misses (hold at FF, clock and signal slew, IR drop, the GDS merge that doubles the tile's via cells in lvs, the tile scan inputs in equiv and rtl, the shift-mode reset constraint), its drc and record checks, which were not reached, and `make signoff` from a clean checkout;
-- clock insertion over both levels, over 600 ps at the top's tree stage (623 ps on placement parasitics), and its balance on routed wires;
-- the tile's Liberty views miss the 10 ps agreement on clock-to-output; the cause is known (the views' SDC copy keeps `set_load`), the fix is not yet run;
-- flat timing, IR drop across the levels and the scan shift through the top's 17 chains, which wait for the routed top;
+Open (each is a row of `signoff/pending` with its figure and cause):
+- signal slew: six repeater nets of 126 um across the tile row, driven from BUFx2 cells by the ECO stage's repair (560.8 ps at SS against 320 ps);
+- clock slew (102.0 ps at TT against 60 ps) and clock insertion and skew (633.0 ps and 117.9 ps at SS) at the westmost feeder's gated flip-flops, whose trees come later on routed wires than on placement parasitics;
+- IR drop at the SRAMs (3.84% on VDD, 4.21% on VSS), whose supply reaches M7 only through thin M5 and M6 straps;
+- the tile views' agreement at SS (13.18 ps against 10 ps), since a timing model holds one clock-to-output per edge;
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
-- the reset synchronizers' second stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear);
-- RTL freeze.
+- the reset synchronizers' stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear).
 
 ## Using the repository
 
@@ -61,6 +63,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it lies.
 - `make test` is the test command that CI runs (`.ci/run` installs what it needs first).
   It runs the model's tests, the locked limits, the bench at both levels, the mutants, the tile's flow through placement and its checks, and the early sign-off of both levels.
 - `make tile` builds the tile through timing repair and checks it, `make tile-signoff` takes it to GDS and runs its sign-off, and `make -k own-checks` runs the project's own checks. Each stage runs again only when the content of its inputs changes.
+- `make signoff` builds both levels to GDS, runs the sign-off command at each level and then the project's own checks (flat timing, clock insertion and skew, Liberty agreement, IR drop of both levels, utilization, channels and SLVT share, scan shift of both levels, reset simulation), and writes its wall time to `build/signoff_time.txt`.
 - `build/` holds every result. Make it a link to a folder under `/var/cache` before the first run.
 
 | Folder | Contents |
