@@ -330,13 +330,17 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(OWN)/flat \
   TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF_DIR)/$(2).spef \
   sta -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat/$(1)_$(2).log
 
+# the four sessions run side by side, each on one thread (about six minutes and 3.3 GB each on the routed top)
 flat-timing:
 	@mkdir -p $(OWN)/flat
 	$(name_top)
-	status=0; \
+	pids=""; \
 	for mode in func shift; do for corner in SS FF; do \
-	  $(call flat_session,$${mode},$${corner}) || status=1; \
+	  ( $(call flat_session,$${mode},$${corner}) > /dev/null ) & pids="$$pids $$!"; \
 	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -e '^FIGURE' -e '^FLAT' $(OWN)/flat/func_SS.log $(OWN)/flat/func_FF.log $(OWN)/flat/shift_SS.log \
+	  $(OWN)/flat/shift_FF.log; \
 	exit $$status
 
 # the clock arrivals come from the functional sessions, which run again only for new inputs; a session that
@@ -353,7 +357,7 @@ clock-insertion: $(OWN)/flat/func_SS_clock.tsv $(OWN)/flat/func_FF_clock.tsv
 	python3 scripts/clock_insertion.py $^ $(CLOCK_LIMITS) | tee $(OWN)/clock_insertion.log
 
 # Liberty of each level against a fresh timing of its layout at SS, TT and FF: the tile's hand-off views, and the
-# macro's models written here from the flat top
+# macro's models written here from the flat top, whose three corners run side by side
 # the SDC copy for the macro's models also loses set_load, because write_timing_model adds the table's load to
 # a clock-to-output that already carries the SDC's load
 LIBERTY := $(OWN)/liberty
@@ -382,13 +386,17 @@ liberty-check:
 	done; \
 	$(name_top) || status=1; \
 	python3 scripts/liberty_check.py wrapper $(TOP_NETLIST) txdfe $(LIBERTY)/txdfe_model.v || status=1; \
+	rm -f $(LIBERTY)/txdfe_SS.log $(LIBERTY)/txdfe_TT.log $(LIBERTY)/txdfe_FF.log; \
+	pids=""; \
 	for corner in SS TT FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
 	  { $(call model_session,$${corner},$${lower}) && \
 	    $(call port_session,txdfe,$${corner},$(TILE_NETLIST) $(NAMED_NETLIST),,$(NAMED)/$${corner}.spef,$(TILE_SPEF_DIR)/$${corner}.spef,$(TOP_SDC),$(LIBERTY)/txdfe_routed_$${corner}.arcs) && \
 	    $(call port_session,txdfe_model,$${corner},$(LIBERTY)/txdfe_model.v,$(LIBERTY)/txdfe_$${lower}.lib,,,$(TOP_SDC),$(LIBERTY)/txdfe_model_$${corner}.arcs) && \
-	    $(call liberty_compare,txdfe,$${corner}); } || status=1; \
+	    $(call liberty_compare,txdfe,$${corner}) > /dev/null; } & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(LIBERTY)/txdfe_SS.log $(LIBERTY)/txdfe_TT.log $(LIBERTY)/txdfe_FF.log || status=1; \
 	exit $$status
 
 # static drop of both levels added per rail, from their sign-off reports
