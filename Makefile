@@ -419,7 +419,8 @@ level-figures:
 # own checks; the tile's sign-off runs beside the top's build, and the wall time is written to build/signoff_time.txt
 # every part runs, and a failing one fails the target at the end
 .PHONY: signoff
-SIGNOFF_CORES := 4
+# the top's drc reads 195 windows of the die, which took 31 min for the first 41 on 4 cores, so sign-off gets 12
+SIGNOFF_CORES := 12
 
 signoff:
 	@start=$$(date +%s); status=0; \

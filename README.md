@@ -51,7 +51,8 @@ Open (each is a row of `signoff/pending` with its figure and cause):
 - signal slew: six repeater nets of 126 um across the tile row, driven from BUFx2 cells by the ECO stage's repair (560.8 ps at SS against 320 ps);
 - clock slew (102.0 ps at TT against 60 ps) and clock insertion and skew (633.0 ps and 117.9 ps at SS) at the westmost feeder's gated flip-flops, whose trees come later on routed wires than on placement parasitics;
 - IR drop at the SRAMs (3.84% on VDD, 4.21% on VSS), whose supply reaches M7 only through thin M5 and M6 straps;
-- the tile views' agreement at SS (13.18 ps against 10 ps), since a timing model holds one clock-to-output per edge;
+- the tile views' agreement at SS (13.18 ps against 10 ps) and the macro's own models' (31.14 ps at SS on `sync_out[0]`), since a timing model holds one clock-to-output per edge;
+- the top's drop analysis gives the tiles no current (review case S3 in `doc/design_review.rst`); `make ir-total` adds the tile's own drop to the top's instead;
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
 - the reset synchronizers' stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear).
 
