@@ -89,3 +89,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0
      - 68,372 with tiles and SRAMs (73%)
+   * - top_second_route
+     - 607d86e
+     - top
+     - routed, ECO stage, fill and GDS, whole sign-off run in a clean checkout, SIGNOFF FAIL (record; open: ir, clocks, electrical)
+     - +20.6 at sign-off
+     - 0
+     - +6.7 at sign-off
+     - 0
+     - 0
+     - 2,492 of standard cells outside the tiles and SRAMs (sign-off)

@@ -12,6 +12,7 @@ txdfe,period_ns,1.111
 txdfe,power_mw,79.1736
 txdfe,setup_slack_ns,0.020622
 txdfe,synth_cells,8148
+txdfe,timed_endpoints,13459
 txdfe,wire_length_um,298287
 txdfe_tile,bench_latency_cycles,14
 txdfe_tile,bench_samples_per_cycle,8

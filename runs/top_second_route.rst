@@ -66,3 +66,46 @@ cells added                                                         780 hold buf
 The ECO stage took 2,953 s, 45 min of it in detailed routing.
 The slew misses are repeater nets of 126 um that cross the tile row between the strips, where no row can take a repeater, and the ECO's repair drove six of them from BUFx2 cells; their drivers need the strongest buffer.
 The first ECO database was written after the closing extraction, which drops the router's patches, and sign-off's routing check then found 14,259 minimum-area and 1,076 corner-spacing misses; the stage now writes the database first.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+The target ran in a fresh clone with an empty build folder under ``/var/cache``, started at commit b2f1bf7.
+Three fixes were committed while it ran, each before the stage that reads it and touching no input of a stage that had already run: the fill stage's renaming of the tiles' scan output nets (da885af), the ECO stage's database written before its closing extraction (607d86e), and the pending list and the top's record (dbcc156, 3892611); the checkout was brought forward to each before its stage began.
+
+==========================================  ==================  ==================
+Part                                        Started             Took
+==========================================  ==================  ==================
+tile, synthesis to GDS and views            00:03:34            41 min
+tile sign-off (4 cores), SIGNOFF PASS       beside the top      37 min
+top, synthesis to GDS                       after the tile      2 h 4 min
+top sign-off (4 cores)                      02:49               stopped after 41 min
+top sign-off (12 cores), by hand            03:30:14            47 min
+own checks, by hand                         03:30 and 03:45     11 min and 42 min
+==========================================  ==================  ==================
+
+The build of both levels to GDS took 2 h 45 min (00:03:34 to 02:48:37), with the route stage at 3,994 s and the ECO stage at 2,969 s, both on eight threads beside other runs.
+The top's sign-off on 4 cores had read 41 of its drc's 195 windows after 31 min of drc, so the whole target would have run three hours more; it was stopped, the target now gives sign-off 12 cores, and the top's sign-off and the own checks were started by hand in the same checkout.
+The target has therefore not yet run from a clean checkout in one go, and its wall time in one run is not measured.
+The own checks ran beside the sign-off run: the level figures, both scan shifts and the reset simulation in 11 min, then flat timing, clock insertion and the Liberty check once sign-off had written the top's netlist and SPEF.
+Run outside the project's own folder, the clean checkout's sign-off found no ``../shared/lock`` and marked lock not applicable; the same lock passes in CI.
+Every stage gave the same reports as the same stage in the working build (tree stage, ECO stage before and after).
+
+Sign-off
+--------
+
+The top's whole sign-off run on the layout built in the clean checkout gives ``SIGNOFF FAIL txdfe (not signed off): 25 passed; failed: record; open: ir, clocks, electrical``.
+drc passed its 195 windows, and lvs passed with the tile's via cells renamed in the GDS merge.
+
+=====================  ================================  ===========================================================
+Check                  Figure                            Cause
+=====================  ================================  ===========================================================
+slack                  setup +20.6 ps, hold +6.7 ps      passes in ``func`` and ``shift`` at SS, TT and FF
+electrical (open)      slew 560.8 ps at SS, 6 pins       repeater nets across the tile row, driven from BUFx2 cells
+clocks (open)          slew 102.0 ps at TT, 12 pins      leaves below the westmost feeder's clock gates
+ir (open)              3.84% VDD, 4.21% VSS              SRAMs' supply through thin M5 and M6 straps (estimate)
+record (fails)         ``timed_endpoints`` not recorded  the earlier ``--record --only`` run did not write it
+=====================  ================================  ===========================================================
+
+The earlier sign-off run on the working build's first ECO database, which had lost the router's patches, failed routing (14,259 minimum-area and 1,076 corner-spacing markers) and lvs (five M2 shapes of the database missing from the GDS, all inside scan flip-flops); on the database written before the extraction both pass.
+Its structure check had also found the 16 tile scan output nets still named after their ``scan_out`` pins, which the fill stage now renames.

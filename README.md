@@ -12,6 +12,7 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 **Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, and again in `make signoff` below).
 The top is routed to GDS with its designed clock trunk and trees and an ECO stage on the extracted wires (`runs/top_second_route.rst`).
 Its whole sign-off run meets setup and hold in both modes at SS, TT and FF, and leaves the open items of `signoff/pending`: signal slew on six repeater nets across the tile row, clock slew below the westmost feeder's clock gates, and IR drop at the SRAMs; the project's own checks add clock insertion and skew on routed wires, the tile views' agreement at SS and the drop of both levels together.
+Its whole sign-off run (commit 607d86e's layout, built by `make signoff` in a clean checkout) gives SIGNOFF FAIL: 25 checks pass, drc and lvs among them; ir, clocks and electrical are open items, and record failed because one figure (`timed_endpoints`) had not been written to `runs/signoff.csv`, which has been written since (`signoff run --record --only constrained,sdc`).
 Each row below names the run and commit of its figure.
 
 ## Targets and results
@@ -19,22 +20,22 @@ Each row below names the run and commit of its figure.
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | setup slack +155.1 ps, TNS 0, routed and extracted (sign-off) | tile sign-off, a29dcc9 |
-| core clock, top | 1.111 ns | setup +20.6 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off slack, da885af |
-| hold at FF | 8 ps uncertainty | tile +10.9 ps; top +6.7 ps (sign-off) | a29dcc9, da885af |
-| flat timing across both levels | setup and hold met | `func`: setup +20.6 ps at SS, hold +6.1 ps at FF; `shift`: setup +515 ps, hold +2.0 ps at FF; between the levels setup +161 ps, hold +6.6 ps | `make flat-timing`, da885af |
-| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | met at both levels (sign-off slack, every port constrained) | a29dcc9, da885af |
-| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 633.0 ps at SS over both levels (fails; the westmost feeder's gated flip-flops), 438.3 ps at FF; tile trees 211.5 ps at SS | `make clock-insertion`, da885af |
-| core clock skew | 100 ps (50 ps inside a level) | 117.9 ps at SS over both levels (fails), 90.6 ps at FF; inside the tile 41.3 ps, inside the top 95.9 ps (fails), between the levels' means 2.6 ps | `make clock-insertion`, da885af |
+| core clock, top | 1.111 ns | setup +20.6 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off slack, 607d86e |
+| hold at FF | 8 ps uncertainty | tile +10.9 ps; top +6.7 ps (sign-off) | a29dcc9, 607d86e |
+| flat timing across both levels | setup and hold met | `func`: setup +20.6 ps at SS, hold +6.1 ps at FF; `shift`: setup +515 ps, hold +2.0 ps at FF; between the levels setup +161 ps, hold +6.6 ps | `make flat-timing`, 607d86e |
+| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | met at both levels (sign-off slack, every port constrained) | a29dcc9, 607d86e |
+| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 633.0 ps at SS over both levels (fails; the westmost feeder's gated flip-flops), 438.3 ps at FF; tile trees 211.5 ps at SS | `make clock-insertion`, 607d86e |
+| core clock skew | 100 ps (50 ps inside a level) | 117.9 ps at SS over both levels (fails), 90.6 ps at FF; inside the tile 41.3 ps, inside the top 95.9 ps (fails), between the levels' means 2.6 ps | `make clock-insertion`, 607d86e |
 | tile utilization | 58% | 57.3% routed | `make level-figures`, a29dcc9 |
-| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, da885af |
-| SLVT share | 35% of cells | tile 13.0%, top 11.8% routed | `make level-figures`, a29dcc9 and da885af |
-| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.20% on VDD, 0.19% on VSS; top 3.84% on VDD, 4.21% on VSS at the SRAMs (fails, estimate) | tile and top sign-off, a29dcc9 and da885af |
+| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, 607d86e |
+| SLVT share | 35% of cells | tile 13.0%, top 11.8% routed | `make level-figures`, a29dcc9 and 607d86e |
+| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.20% on VDD, 0.19% on VSS; top 3.84% on VDD, 4.21% on VSS at the SRAMs (fails, estimate); both levels 4.04% and 4.40% (fails) | tile and top sign-off, `make ir-total`, a29dcc9 and 607d86e |
 | stream beat to DAC code | 16 cycles, equal in all chains | 14 cycles, equal in all chains | bench `test=workload`, every run since 5d676b7 |
 | throughput | 8 complex samples per cycle | 8 | bench `test=workload`, every run since 5d676b7 |
-| Liberty models within 10 ps of the routed level | 10 ps | tile views 13.18 ps at SS (fails), 8.93 ps at TT, 6.35 ps at FF | `make liberty-check`, 4cefca1 |
-| scan shift through every chain | all chains | tile 2 of 2, top 17 of 17 on the routed netlist with the tile inlined | `make scan-sim-tile`, `make scan-sim-top`, da885af |
+| Liberty models within 10 ps of the routed level | 10 ps | tile views 13.18 ps at SS (fails), 8.93 ps at TT, 6.35 ps at FF; the macro's models 31.14, 23.26 and 18.63 ps (fail), all on early output arrivals, late ones within 0.33 ps | `make liberty-check`, 4cefca1 (tile views) and 607d86e |
+| scan shift through every chain | all chains | tile 2 of 2, top 17 of 17 on the routed netlist with the tile inlined | `make scan-sim-tile`, `make scan-sim-top`, 607d86e |
 | no control output unknown after reset | four-state | passes | `make reset-sim`, every CI run |
-| cells | tile 26,000, top 12,000 | tile 25,182 synthesized, 28,601 routed; top 8,148 synthesized, 17,433 routed with taps, clock, repair and 780 ECO hold buffers | a29dcc9, da885af |
+| cells | tile 26,000, top 12,000 | tile 25,182 synthesized, 28,601 routed; top 8,148 synthesized, 17,433 routed with taps, clock, repair and 780 ECO hold buffers | a29dcc9, 607d86e |
 
 Figures that rest on the SRAMs' typical-only view (the top's timing, power and drop) are estimates.
 
@@ -45,9 +46,13 @@ Closed:
 - RTL of both levels at full size, `TAPS` = 3;
 - constraints per level and mode, and the early sign-off of both placed levels;
 - both levels routed to GDS, the tile's hand-off views written one corner a session from an SDC without driving cell and load, and the whole sign-off run at both levels;
-- the four-state reset simulation (`make reset-sim`), the scan shift through every chain of both levels, flat timing in both modes, and `make signoff` from a clean checkout.
+- the four-state reset simulation (`make reset-sim`), the scan shift through every chain of both levels, and flat timing in both modes.
 
-Open (each is a row of `signoff/pending` with its figure and cause):
+Open:
+- `make signoff` in one go from a clean checkout: in a fresh clone, its build of both levels to GDS took 2 h 45 min and the tile's sign-off passed beside it, but the top's sign-off on the 4 cores it then had would have taken about three hours more in drc, so it was stopped and run by hand on 12 cores (47 min), followed by the own checks; the target now gives sign-off 12 cores, and its wall time in one run is not yet measured (`runs/top_second_route.rst`);
+- RTL freeze, which follows once the item above is done; the RTL has not changed since commit 5d676b7.
+
+Open items of the sign-off and of the own checks (each is a row of `signoff/pending` with its figure and cause):
 - signal slew: six repeater nets of 126 um across the tile row, driven from BUFx2 cells by the ECO stage's repair (560.8 ps at SS against 320 ps);
 - clock slew (102.0 ps at TT against 60 ps) and clock insertion and skew (633.0 ps and 117.9 ps at SS) at the westmost feeder's gated flip-flops, whose trees come later on routed wires than on placement parasitics;
 - IR drop at the SRAMs (3.84% on VDD, 4.21% on VSS), whose supply reaches M7 only through thin M5 and M6 straps;
