@@ -9,10 +9,10 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 
 ![The macro routed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
-**Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, and again in `make signoff` below).
+**Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, and again in the clean checkout's run below).
 The top is routed to GDS with its designed clock trunk and trees and an ECO stage on the extracted wires (`runs/top_second_route.rst`).
 Its whole sign-off run meets setup and hold in both modes at SS, TT and FF, and leaves the open items of `signoff/pending`: signal slew on six repeater nets across the tile row, clock slew below the westmost feeder's clock gates, and IR drop at the SRAMs; the project's own checks add clock insertion and skew on routed wires, the tile views' agreement at SS and the drop of both levels together.
-Its whole sign-off run (commit 607d86e's layout, built by `make signoff` in a clean checkout) gives SIGNOFF FAIL: 25 checks pass, drc and lvs among them; ir, clocks and electrical are open items, and record failed because one figure (`timed_endpoints`) had not been written to `runs/signoff.csv`, which has been written since (`signoff run --record --only constrained,sdc`).
+That run, on the layout that the stages of `make signoff` built with the flow of commit 607d86e in a clean checkout, gives SIGNOFF FAIL: 25 checks pass, drc and lvs among them; ir, clocks and electrical are open items, and record failed because one figure (`timed_endpoints`) had not been written to `runs/signoff.csv`, which has been written since (`signoff run --record --only constrained,sdc`).
 Each row below names the run and commit of its figure.
 
 ## Targets and results
