@@ -64,85 +64,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# wide clock leaves
-# a leaf whose registers lie far apart gets a buffer of its driver's kind at the centre of each outlying group,
-# while its largest group stays on the driver: on the routed top, one bit of each gated entry of the westmost
-# feeder stood 130 um from the other seven, and the 150 um leaf gave that bit 102 ps of clock slew at TT, where
-# sign-off allows 60 (leaves up to 80 um wide passed); leaves that also feed clock gates or macros stay as built
-set leaf_span 100.0
-set group_span 40.0
-proc clock_leaf_groups {net} {
-  global group_span
-  set driver ""
-  set sinks {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    } elseif {[[$term getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]]} {
-      set box [[$term getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-      lappend sinks [list $term $x $y]
-    } else {
-      return {}
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 2} {
-    return {}
-  }
-  set xs [lmap s $sinks {lindex $s 1}]
-  set ys [lmap s $sinks {lindex $s 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $::leaf_span} {
-    return {}
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set groups {}
-  set group {}
-  foreach sink [lsort -real -index $axis $sinks] {
-    if {[llength $group] > 0 && [lindex $sink $axis] - [lindex $group 0 $axis] > $group_span} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
-  }
-  lappend groups $group
-  return [list $driver $groups]
-}
-proc split_wide_clock_leaves {} {
-global block
-set leaf_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set found [clock_leaf_groups $net]
-  if {$found eq "" || [llength [lindex $found 1]] < 2} continue
-  lassign $found driver groups
-  set master [[[$driver getInst] getMaster] getName]
-  set largest 0
-  for {set i 1} {$i < [llength $groups]} {incr i} {
-    if {[llength [lindex $groups $i]] > [llength [lindex $groups $largest]]} { set largest $i }
-  }
-  for {set i 0} {$i < [llength $groups]} {incr i} {
-    if {$i == $largest} continue
-    set group [lindex $groups $i]
-    set pins [lmap s $group {sta::find_pin "[[[lindex $s 0] getInst] getName]/CLK"}]
-    set x [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / [llength $group]}]
-    insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_leaf -net_name eco_clock_leaf_net
-    incr leaf_buffers
-    puts [format "eco: clock leaf %s, %d of %d registers at (%.1f, %.1f) on a %s" [$net getName] \
-      [llength $group] [llength [join $groups]] $x $y $master]
-  }
-}
-puts "eco: $leaf_buffers clock leaf buffers"
-}
-
 # repeater nets across the tile row
-# such a net runs 126 um over a tile with no row for a repeater on the way, and repair_design drove some of them
-# from BUFx2 cells (560.8 ps of slew at SS against 320 on the routed top), so every buffer that drives one
-# becomes the strongest buffer of its threshold voltage
+# such a net runs 126 um over a tile with no row for a repeater on the way (560.8 ps of slew at SS against 320 on
+# the routed top, from BUFx2 cells), so every buffer that drives one becomes the strongest buffer of its threshold
+# voltage: once on the routed placement, before repair_design, and once more after legalization, because
+# repair_design places its repeaters along the wire over a tile and legalization then moves them into a strip,
+# which left six new BUFx2 cells each driving a crossing net when the drivers were strengthened before legalization
 proc strengthen_row_crossings {} {
   global block row_low row_high
   set swapped 0
@@ -175,31 +102,37 @@ proc strengthen_row_crossings {} {
     incr swapped
   }
   puts "eco: $swapped drivers of nets across the tile row made the strongest buffer"
+  return $swapped
 }
 
 global_route -start_incremental
-split_wide_clock_leaves
-repair_design -slew_margin 10 -cap_margin 10
 strengthen_row_crossings
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-strengthen_row_crossings
 
 # only the new and the resized cells move in legalization
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_changed {} {
+  global block before
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  puts "eco: [llength $changed] new or resized cells"
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize_changed
+if {[strengthen_row_crossings] > 0} {
+  legalize_changed
+}
 check_placement -verbose
 
 # routing again
