@@ -497,6 +497,12 @@ height, 6.21 + 124.47 + 46.98                             177.66 um
 aspect ratio                                              2.996
 ========================================================  ==============
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 5d676b7, the RTL with which both levels were first taken to GDS and through the whole sign-off run; nothing under ``rtl/`` has changed since.
+A later change to the RTL needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
+
 References
 ----------
 

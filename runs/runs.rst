@@ -99,3 +99,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0
      - 2,492 of standard cells outside the tiles and SRAMs (sign-off)
+   * - top_third_route
+     - 294e144
+     - top
+     - routed, ECO stage with strengthened drivers across the tile row, fill and GDS, ``make signoff`` in one run from a clean checkout (4 h 18 min), SIGNOFF OPEN (ir, clocks, electrical)
+     - +17.9 at sign-off
+     - 0
+     - +0.9 at sign-off
+     - 0
+     - 0
+     - 2,497 of standard cells outside the tiles and SRAMs (sign-off)
