@@ -115,6 +115,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # hold is repaired to 15 ps beyond the SDC's 8 ps, because routing every net again moves it: with a margin of
 # 8 ps the routed top came out at +0.9 ps at FF into SRAM 7's chip enable
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+# and the endpoints that it leaves under that margin (RSZ-0064) get buffers of their own
+source $::env(TXDFE_ROOT)/flow/txdfe/hold_fix.tcl
+hold_fix 15 BUFx2_ASAP7_75t_R 4
 
 # only the new and the resized cells move in legalization
 proc legalize_changed {} {
