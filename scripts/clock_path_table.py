@@ -43,7 +43,8 @@ def net_of(blocks, pin):
     match = TILE.match(instance)
     block = blocks["tile"] if match else blocks["top"]
     name = match.group(2) if match else instance
-    found = block.findInst(name)
+    # the databases keep the brackets of a flattened name escaped
+    found = block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
     if found is None:
         if match and name == "clk":
             return None
@@ -60,7 +61,7 @@ def described(lengths):
 
 def tables(report, blocks):
     sections = re.split(r"^latest (tile|top) flip-flop (\S+) at ([0-9.]+) ps$", report, flags=re.M)
-    if len(sections) != 7:
+    if len(sections) != 9:
         raise SystemExit("CLOCK TABLE FAIL: the report has not two paths")
     for level, target, arrival, body in zip(sections[1::4], sections[2::4], sections[3::4], sections[4::4]):
         rows, previous = [], None

@@ -42,18 +42,23 @@ def rename_spef(text, nets):
     for name in nets:
         aliases.setdefault(name, f"{name}_net")
 
+    # a net's nodes (NAME:N) appear in its own section and, through coupling capacitors, in its neighbours'
+    node = re.compile(r"(?<![\w*\\])(" + "|".join(re.escape(key) for key in sorted(aliases, key=len, reverse=True))
+                      + r"):(\d+)\b")
     out = []
-    current = None
+    in_map = False
     for line in lines:
         if line.startswith("*D_NET "):
             parts = line.split()
-            current = parts[1] if parts[1] in aliases else None
-            if current:
-                line = " ".join(["*D_NET", aliases[current]] + parts[2:])
-        elif line.startswith("*END"):
-            current = None
-        elif current:
-            line = re.sub(rf"(?<![\w*\\]){re.escape(current)}:(\d+)\b", lambda m: f"{aliases[current]}:{m.group(1)}", line)
+            if parts[1] in aliases:
+                parts[1] = aliases[parts[1]]
+            line = " ".join(parts)
+        if line == "*NAME_MAP":
+            in_map = True
+        elif in_map and not re.match(r"^\*\d+ ", line) and line.strip():
+            in_map = False
+        if not in_map and ":" in line:
+            line = node.sub(lambda m: f"{aliases[m.group(1)]}:{m.group(2)}", line)
         out.append(line)
         if line == "*NAME_MAP":
             out += [f"{aliases[key]} {name}_net" for key, name in mapped.items()]

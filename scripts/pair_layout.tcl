@@ -11,7 +11,7 @@ set master [[ord::get_db] findMaster txdfe]
 if {$master eq "NULL"} { error "the abstract has no macro txdfe" }
 set width [$master getWidth]
 set height [$master getHeight]
-$block setDieArea [odb::Rect 0 0 [expr {2 * $width}] $height]
+$block setDieArea [odb::new_Rect 0 0 [expr {2 * $width}] $height]
 
 # the west macro at the origin and the east macro with its west edge on the west macro's east edge,
 # both in the same orientation, so that each sync_out pin of the west macro lies on its partner's sync_in pin
