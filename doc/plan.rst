@@ -108,7 +108,7 @@ Without this structure the stock tree builder balances tiles, SRAMs and top regi
 
 Flip-flops and clock buffers are LVT at both levels, because an RVT tree alone would use the whole 600 ps insertion budget (see Clock budget).
 
-The trunk and the south tree down to its last level, the riser and the north tree down to its taps carry a non-default rule of double width and double spacing; the four last nets of the south tree, which end on the tiles' clock pins, keep the default rule, because global routing found no route for them that kept the wide rule.
+The trunk and the south tree down to its last level, the riser and the north tree down to its taps carry a non-default rule of double spacing at the default width; the four last nets of the south tree, which end on the tiles' clock pins, keep the default rule, because global routing found no route for them that kept the wider rule. A rule of double width as well left 111 rectangle-only violations, most of them on M5, after 25 passes of detailed routing on the fourth routed top, and the rule of double spacing alone routed with none.
 The top's clock nets are routed on M5 to M7 only, so every east to west run of the clock is on M6 and the riser is on M7.
 On M4 at the default width, the first routed top lost 54 ps of wire delay in each 130 um stage of the trunk at SS and reached the tiles' clock pins at 382 ps.
 The clock gates of each stream feeder are placed at their own chain, because the entry enables that all eight chains share would otherwise pull them towards the control logic in the middle of the strip.

@@ -354,6 +354,9 @@ def check(views, pins_path, report):
     for mode in ("func", "shift"):
         source = [line.strip() for line in (ROOT / f"constraints/txdfe_{mode}.sdc").open()]
         wanted = [source_delay.match(line) for line in source if source_delay.match(line)]
+        # delays that name their clock alone (core_rst_n's) are copied as they stand
+        plain = [line for line in source if line.startswith(("set_input_delay", "set_output_delay"))
+                 and not source_delay.match(line)]
         for corner in CORNERS:
             path = views / f"txdfe_{mode}_{corner}.sdc"
             if not path.is_file():
@@ -361,7 +364,11 @@ def check(views, pins_path, report):
             lines = [line.strip() for line in path.open() if line.strip() and not line.strip().startswith("#")]
             left = [line for line in lines if re.search(r"/opt/|at_mean_arrival|mean_clock_arrival|shift_reset_bound|\$(core|fabric)\b", line)]
             problems += [f"{path.name}: {line}" for line in left]
-            written = [written_delay.match(line) for line in lines if line.startswith(("set_input_delay", "set_output_delay"))]
+            delays = [line for line in lines if line.startswith(("set_input_delay", "set_output_delay"))]
+            kept = [line for line in delays if line in plain]
+            if kept != plain:
+                problems.append(f"{path.name}: {len(kept)} of the macro's {len(plain)} delays without a mean arrival copied")
+            written = [written_delay.match(line) for line in delays if line not in plain]
             if None in written or len(written) != len(wanted):
                 problems.append(f"{path.name}: {len(written)} port delays, the macro's SDC has {len(wanted)}")
                 continue
