@@ -13,12 +13,13 @@ HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY)/txdfe_$(corner)
 HANDOFF_SPEF := $(foreach corner,SS TT FF,$(NAMED)/$(corner).spef $(TILE_SPEF_DIR)/$(corner).spef)
 # the SDC of each mode at each corner, with its exceptions and reasons, and each port delay counted from the
 # macro's clock pin: the macro's own SDC counts them from the mean clock arrival at its registers through the
-# sign-off helper that it sources, which the chip's tools don't have, so that arrival is measured on the routed
-# macro, one corner a session, and added to each delay
+# sign-off helper that it sources, which the chip's tools don't have, so the arrival that the top's sign-off
+# measured at that mode and corner is added to each delay, and each written file is read back into the routed
+# macro, one session each
 HANDOFF_SDC := constraints/txdfe_func.sdc constraints/txdfe_shift.sdc
-HANDOFF_SDC_INPUTS := $(HANDOFF_SDC) scripts/handoff_sdc.tcl scripts/routed_top.tcl scripts/corner_libraries.tcl $(NAMED_NETLIST) $(TILE_NETLIST) \
+HANDOFF_SDC_INPUTS := $(HANDOFF_SDC) $(SIGNOFF_TOP)/report.json scripts/handoff_sdc.tcl scripts/routed_top.tcl scripts/corner_libraries.tcl $(NAMED_NETLIST) $(TILE_NETLIST) \
   $(foreach corner,SS TT FF,$(NAMED)/$(corner).spef $(TILE_SPEF_DIR)/$(corner).spef)
-handoff_sdc = SDC_MODE=$(1) SDC_CORNER=$(2) SDC_IN=constraints/txdfe_$(1).sdc SDC_OUT=$(HANDOFF)/txdfe_$(1)_$(3).sdc \
+handoff_sdc = SDC_MODE=$(1) SDC_CORNER=$(2) SDC_IN=constraints/txdfe_$(1).sdc SDC_OUT=$(HANDOFF)/txdfe_$(1)_$(3).sdc SDC_REPORT=$(SIGNOFF_TOP)/report.json \
   TOP_NETLIST=$(NAMED_NETLIST) TOP_SPEF=$(NAMED)/$(2).spef TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF_DIR)/$(2).spef \
   sta -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$(1)_$(3).log 2>&1 && \
   grep -q '^SDC DONE' $(HANDOFF)/logs/sdc_$(1)_$(3).log

@@ -1,28 +1,31 @@
 # the macro's SDC counts each port delay from the mean arrival of its clock at the macro's registers, through the
-# sign-off helper that it sources, which the chip's tools don't have, so that arrival is measured here on the
-# routed macro, one corner a session, and added to each delay of the written copy
+# sign-off helper that it sources, which the chip's tools don't have, so each delay of the written copy gets that
+# arrival added; the arrival is sign-off's own (its clock_arrival figures of the mode and corner in the top's
+# sign-off report), because that is the reference against which sign-off judged the port budgets; the helper on
+# the flat netlist averages over the tiles' flip-flops as well, and with that earlier reference the flat timing
+# of the top routed with the ECO stage of commit c92d7be read -15.4 ps of input hold at FF into the stream
+# registers, where sign-off read +1.8 ps
 set process $::env(SDC_CORNER)
 set mode $::env(SDC_MODE)
-if {![file readable $::env(SDC_IN)]} {
-  puts "SDC FAIL ($mode $process): SDC_IN $::env(SDC_IN) is missing"
-  exit 1
+foreach file [list $::env(SDC_IN) $::env(SDC_REPORT)] {
+  if {![file readable $file]} {
+    puts "SDC FAIL ($mode $process): $file is missing"
+    exit 1
+  }
 }
-set failure "SDC FAIL ($mode $process)"
-source $::env(TXDFE_ROOT)/scripts/routed_top.tcl
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC_IN)
-set_propagated_clock [all_clocks]
+set channel [open $::env(SDC_REPORT)]
+set report [read $channel]
+close $channel
 
 # the mean arrival of each clock at this corner, in ps
 set means {}
 foreach clock {clk_core clk_fabric} {
-  set mean [mean_clock_arrival $clock]
-  if {![string is double -strict $mean] || $mean <= 0} {
-    puts "SDC FAIL ($mode $process): no mean arrival of $clock ($mean)"
+  set key clock_arrival_${clock}_${mode}_${process}_ns
+  if {![regexp "\"$key\":\\s*(\[-0-9.eE+\]+)" $report -> value] || ![string is double -strict $value] || $value <= 0} {
+    puts "SDC FAIL ($mode $process): the sign-off report has no figure $key"
     exit 1
   }
-  dict set means $clock $mean
+  dict set means $clock [expr {$value * 1000.0}]
 }
 
 # the words that refer a delay to a mean arrival, by the variable that holds them in the macro's SDC
@@ -55,7 +58,7 @@ close $in
 set out {}
 lappend out "# $mode mode of the Flagstone-TXDFE macro at $process, for the chip's timing around the macro"
 lappend out "# written by scripts/handoff_sdc.tcl from $::env(SDC_IN) on the routed macro: each port delay of that file"
-lappend out "# counts from the mean clock arrival at the macro's registers, here [format %.1f [dict get $means clk_core]] ps for clk_core and [format %.1f [dict get $means clk_fabric]] ps for clk_fabric"
+lappend out "# counts from the mean clock arrival at the macro's registers as sign-off measured it, here [format %.1f [dict get $means clk_core]] ps for clk_core and [format %.1f [dict get $means clk_fabric]] ps for clk_fabric"
 lappend out "# after the edge at the clock pin, and this file adds that arrival to each delay so that it counts from the pin"
 set skipping 0
 foreach line $lines {
@@ -85,6 +88,13 @@ foreach line $out {
     puts "SDC FAIL ($mode $process): left unresolved: $line"
     exit 1
   }
+}
+# and it reads into the routed macro with no error
+set failure "SDC FAIL ($mode $process)"
+source $::env(TXDFE_ROOT)/scripts/routed_top.tcl
+if {[catch {read_sdc $::env(SDC_OUT)} message]} {
+  puts "SDC FAIL ($mode $process): the written file does not read: $message"
+  exit 1
 }
 puts [format "SDC DONE (%s %s): %s, clk_core %.1f ps, clk_fabric %.1f ps" $mode $process $::env(SDC_OUT) \
   [dict get $means clk_core] [dict get $means clk_fabric]]

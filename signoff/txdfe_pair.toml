@@ -5,12 +5,12 @@ kind = "block"
 kit = "asap7"
 design = "designs/txdfe_pair.json"
 
-# the hand-off views of the macro (make handoff)
+# the hand-off abstract and GDS of the macro (make handoff); drc reads no timing view, so the macro's Liberty
+# models are not named here, and the pair's rules can be checked before the models are written
 [[macro]]
 name = "txdfe"
 lef = "build/handoff/txdfe.lef"
 gds = "build/handoff/txdfe.gds"
-lib = { slow = "build/handoff/txdfe_ss.lib", typical = "build/handoff/txdfe_tt.lib", fast = "build/handoff/txdfe_ff.lib" }
 
 # the pair's database and GDS (make pair)
 [files]
