@@ -56,7 +56,7 @@ First review
      - With RVT cells, 444 um from the south-west pin to a tile's clock pin takes 270 to 290 ps, and a tile tree for about 3,100 flip-flops behind 128 clock gates about 300 ps, so with the 5% derate the insertion reaches 600 to 620 ps against 600.
      - serious
      - Flip-flops and clock buffers are LVT at both levels. The insertion is split 300 ps outside the tile, 250 ps inside and 50 ps spare.
-     - ``make clock-insertion``, flat across both levels: 636.3 ps at SS on the layout of commit 294e144 (fails, the westmost feeder's gated registers); with the feeder gates at their chains and the trunk on M5 to M7 (commit ec8c4a3) the tree stage estimates 288 ps at the tiles' clock pins and at most 492.3 ps at a flip-flop, not yet routed
+     - ``make clock-insertion``, flat across both levels, on the top routed with the ECO stage of commit c92d7be: 521.3 ps at SS at the latest flip-flop and 92.9 ps of skew (80.6 ps at FF), within the 600 ps and 100 ps limits; the tiles' clock pins stand at 259 to 267 ps, inside the 300 ps outside the tile, but the top's own flip-flops, balanced to the tiles', reach 521.3 ps and miss the split's 300 ps (``signoff/pending``)
    * - R9
      - The tile was sized from its synthesized area at 58%. 26,000 cells at 0.105 um2 give 2,730 um2 and a 4,700 um2 outline, and the scan swap of about 3,100 flip-flops (0.29 to 0.36 um2) and the taps fill it to about 64% before clock tree and repair. The width sum was also wrong (8 x 48 + 7 x 12 = 468 um, not 450).
      - serious

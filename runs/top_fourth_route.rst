@@ -69,19 +69,69 @@ Extracted, the routed top read setup +20.2 ps at SS and hold -40.0 ps at FF befo
 ECO stage
 ---------
 
-On the extracted routes the ECO stage found no slew, capacitance or setup miss and 1,550 endpoints under its 15 ps hold margin at FF::
+On the extracted routes the ECO stage made 56 drivers of nets across the tile row the strongest buffer of their threshold voltage, found no slew, capacitance or setup miss, and found 1,550 endpoints under its 15 ps hold margin at FF.
+In the first attempt (flow of commit ec8c4a3) repair_timing stopped short of that margin::
 
    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
            0 |       0 |       0 |            0 |    +0.0% | -39.991 | -6546.576 | u_capture_memory.select[2]$_SDFF_PN0_/SI
        final |       0 |      21 |            0 |    +0.2% |  -0.465 |  -0.465 | u_capture_memory.select[2]$_SDFF_PN0_/SI
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-Every driver of a net across the tile row was already the strongest buffer (``eco: 0 drivers of nets across the tile row made the strongest buffer``).
-The stage then routed 14,921 nets again, and that detailed route had not finished when this record was written, so the ECO stage's result, fill, GDS and sign-off of this top are not known.
-The one endpoint left by the hold repair, the scan input of ``u_capture_memory.select[2]``, is to be read in the ECO stage's report before the stage is trusted.
+The table's slack is the endpoint's own, not its distance from the margin: a session on the routed database that stopped after the repair read the path as tile 3's ``scan_out[1]`` through three hold buffers into the capture register's scan input, -0.46 ps at FF, with the capture register clocked 206 ps after the tile's clock pin and 836.7 ps of setup slack on the same path at SS.
+That attempt was stopped during its reroute.
+Commit c92d7be adds ``flow/txdfe/hold_fix.tcl``, which puts a BUFx2 in front of every endpoint still under the margin, round by round; in the rerun it left no endpoint under 15 ps::
+
+   hold_fix: round 1, u_capture_memory.select[2]$_SDFF_PN0_/SI at -0.464628 ps, hold_fix_1
+   hold_fix: round 1, u_feeder.g_chain[6].read_data[6]$_DFF_P_/SI at 14.711260 ps, hold_fix_2
+   hold_fix: round 1, u_control.response_data[21]$_SDFFCE_PP0P_/SI at 14.979406 ps, hold_fix_3
+   hold_fix: round 2, u_capture_memory.select[2]$_SDFF_PN0_/SI at 13.161500 ps, hold_fix_4
+   hold_fix: 4 buffers, 0 endpoints under 15 ps
+
+The stage legalized 2,179 new or resized cells (at most 6.0 um of displacement) and routed all 14,921 signal nets again.
+That detailed route took 2 h 18 min on 8 threads with a peak of 29.7 GB, and its count fell to one violation by pass 22, where it stayed to the router's last pass but for passes 32 and 33 (8 each)::
+
+   pass       1      2      5     10     15     20     22    to the end
+   count  7,926  1,519    206     81      9      3      1     1
+
+   violation type: Metal Spacing
+           srcs: net:VSS net:net4053
+           bbox = (304.5240, 135.5570) - (304.5420, 135.5710) on Layer M3
+
+``net4053`` is a fanout net of the capture tree in the top strip.
+The stage took 8,643 s in all, and on its own extraction read setup +17.4 ps at SS and hold +4.9 ps at FF.
+
+Routed results
+--------------
+
+Sign-off on this database (``signoff run signoff/txdfe.toml``, first on the layout checks alone and then whole) gives:
+
+==============================  =====================================  =====================================
+Check                           Top of commit 294e144                  This top
+==============================  =====================================  =====================================
+setup at SS, hold at FF         +17.9 ps, +0.9 ps                      +17.4 ps, +1.8 ps (``u_feeder.beat_data[73]``)
+signal slew (320 ps)            372.8 ps on 2 pins                     no pin over
+clock slew at TT (60 ps)        102.3 ps on 13 pins                    74.0 ps on 7 pins
+static drop of the top (2%)     3.84% on VDD, 4.21% on VSS             1.88%
+router's rule check             0                                      1 (M3 spacing, ``net4053`` to VSS)
+==============================  =====================================  =====================================
+
+The seven clock pins over the limit lie on two leaf nets of one BUFx12 each, the only leaf nets of the top whose flip-flops span more than 60 um:
+
+- ``clknet_leaf_9_clock_north_10`` drives 24 flip-flops of the stream feeder, 22 of them at x = 283 to 297 um and two (``u_config_broadcast.cfg_write[5]`` at 331 um, 72.5 ps, and ``u_feeder.beat_data[173]`` at 349 um, 74.0 ps) 34.5 um beyond the others;
+- ``clknet_2_0_0_clock_south_tap_1`` drives 11 DAC and reset registers along the south edge from x = 184 to 251 um on 72 um of M2, and its five farthest read 61.3 to 69.3 ps.
+
+Repairs tried on the routed database
+------------------------------------
+
+A scripted stage after the ECO stage split both leaf nets (each group beyond the widest gap between its flip-flops takes a buffer of its own, driven from the leaf buffer's input net) and rerouted them and ``net4053`` alone.
+Its detailed route stopped in the first pass, as had a reroute of ``net4053`` alone before it, the first without and the second with pin access computed again::
+
+   [ERROR DRT-1231] Pin u_feeder.g_chain\[5\].g_entry\[1\].stored\[29\]$_DFF_P_/SE does not have access point
+
+The database holds a preferred access point for that pin, which the ECO stage's route of every net had used.
+The split is therefore part of the ECO stage since the commit after this record's layout (``flow/txdfe/clock_split.tcl``, ahead of the repairs, so that hold is repaired with the new arrivals and every net is routed again after it); it has not run yet.
 
 Not run
 -------
 
-Nothing of this top after the ECO stage's hold repair has run: no routed clock insertion, slew, drop, DRC, LVS or sign-off figure exists for it, and the figures of ``runs/top_clock_insertion.rst``, ``runs/top_crossing_nets.rst`` and ``runs/top_power_grid.rst`` remain estimates before detailed routing.
-The hand-off additions of commit a5290ef (per-corner SDCs, the pair's database, GDS and timing, and the east instance's drop) have not run on any layout.
+``make clock-path``'s table and the flat own checks of this top are in ``runs/runs.rst`` once they have run; the abutted pair's design rules had not finished when this record was written.
