@@ -203,6 +203,25 @@ The port budgets are input and output delays on the clock of each port, taken fr
 The macro's SDC counts each delay from the mean arrival of the clock at the macro's registers, not from the clock pin.
 The time left inside the macro is the period less the setup uncertainty and the external delay (468 ps on each side of the sync bus, for example).
 Every port budget has a minimum of 0 ps, and the macro checks hold against a signal that changes at the mean clock arrival.
+The mean arrivals that sign-off measured on the top routed by the flow of commit c92d7be, over the top's own registers, are the references of the hand-off SDCs, which add them to each delay so that it counts from the clock pin:
+
+.. list-table:: Mean clock arrival at the macro's registers, both modes (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 449.6
+     - 353.0
+     - 297.6
+   * - ``clk_fabric``
+     - 79.6
+     - 57.9
+     - 45.8
+
 The functional mode gives these delays, in ps.
 
 .. list-table:: Stream (``clk_core``)
@@ -453,15 +472,15 @@ It counts from the bumps, and any drop in the package and bumps comes on top of 
    * - Item
      - Figure
    * - macro power, sustained workload
-     - 79.2 mW at TT in sign-off's power check of the routed layout of commit 294e144, with each tile at its own run's 2.985 mW and each SRAM at 4 mW (an estimate)
+     - 79.1 mW at TT in sign-off's power check of the top routed by the flow of commit c92d7be, with each tile at its own run's 2.985 mW and each SRAM at 4 mW (an estimate)
    * - static drop, top level, west instance, VDD and VSS
-     - not yet measured on a layout routed with the grid of Flagstone-TXDFE plan, section Power
+     - 1.882% and 1.449% (top sign-off, c92d7be, an estimate)
    * - static drop, top level, east instance, VDD and VSS
      - not yet measured (``make ir-east`` runs sign-off's ir check with the east instance's bumps)
    * - static drop, tile, VDD and VSS
      - 0.201% and 0.189% (tile sign-off, commit 7d45eaa)
    * - static drop, both levels, VDD and VSS
-     - not yet measured
+     - 2.083% and 1.638% for the west instance (``make ir-total``, c92d7be, an estimate)
 
 The top strip, north of y = 130.68 um, lies beyond the last row of ``VDD`` bumps and draws its current from the south.
 The power and drop figures rest on the typical-only view of the SRAMs and are estimates.
@@ -492,7 +511,31 @@ A later edge at the east instance's ``core_clk`` adds to the setup slack of that
 The chip must keep the arrival of the edge at the east instance's ``core_clk`` pin, against that at the west instance's, inside the window below at each corner, including the skew and on-chip variation of the chip's clock distribution.
 The window is found by timing the pair with the late and early Liberty models of the macro, the functional clock and uncertainties and 5% on-chip variation.
 
-``make pair-timing`` gives the window at SS, TT and FF, and it has not run on a routed macro yet.
+``make pair-timing`` gives the window at SS, TT and FF; on the models of the top routed by the flow of commit c92d7be it reads, with both clock pins on the same edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Setup slack at zero skew (ps)
+     - Hold slack at zero skew (ps)
+     - Window for the east ``core_clk`` (ps)
+   * - SS
+     - 533.5 (``sync_in[23]``)
+     - 540.3 (``sync_in[8]``)
+     - 533.5 before to 540.3 after
+   * - TT
+     - 680.7 (``sync_in[23]``)
+     - 405.6 (``sync_in[8]``)
+     - 680.7 before to 405.6 after
+   * - FF
+     - 771.7 (``sync_in[23]``)
+     - 334.6 (``sync_in[2]``)
+     - 771.7 before to 334.6 after
+
+Over all three corners the east instance's ``core_clk`` may therefore see the edge from 533.5 ps before to 334.6 ps after the west instance's.
+The same timing with the east pin 1,000 ps late reads negative hold slack, and ``make pair-timing`` fails unless it does.
 
 Hand-off views
 --------------
@@ -531,7 +574,7 @@ The chip's timing must read the late model for maximum and the early model for m
 The models were written without the driving cell and load of the macro's SDC, and the drivers and loads of the chip apply.
 Each model must agree with the port timing of the routed macro within 10 ps at its corner.
 
-On the routed layout of commit 294e144 the models agreed within 0.33 ps at SS, 0.32 ps at TT and 0.33 ps at FF, and the tile's views within 0.29 ps (``make liberty-check``, commit fa46983).
+On the top routed by the flow of commit c92d7be the models agreed within 0.33 ps at SS, TT and FF, and the tile's views within 0.29 ps (``make liberty-check``).
 
 The platform has one set of extraction rules, so SS, TT and FF of each level share one extraction, and the three SPEF files of a level differ only in name.
 The LEF carries no antenna values, and the antenna check of the chip sees no gate or diffusion area at the macro pins.

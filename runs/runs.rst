@@ -119,3 +119,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0
      - 68,354 with tiles and SRAMs (73%, global route)
+   * - top_fourth_route, ECO stage and sign-off
+     - c92d7be
+     - top
+     - ECO stage with the hold buffers of ``flow/txdfe/hold_fix.tcl``, full reroute (2 h 18 min), fill, GDS and whole sign-off: SIGNOFF FAIL, 27 checks passed, routing failed (one M3 spacing miss), clocks open (74.0 ps at TT on 7 pins)
+     - +17.4 (sign-off, ``func`` and ``shift`` at SS, TT, FF)
+     - 0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 1 (router); sign-off's drc passes
+     - 94,565 die, 73.7% utilization with tiles and SRAMs

@@ -120,6 +120,44 @@ The seven clock pins over the limit lie on two leaf nets of one BUFx12 each, the
 - ``clknet_leaf_9_clock_north_10`` drives 24 flip-flops of the stream feeder, 22 of them at x = 283 to 297 um and two (``u_config_broadcast.cfg_write[5]`` at 331 um, 72.5 ps, and ``u_feeder.beat_data[173]`` at 349 um, 74.0 ps) 34.5 um beyond the others;
 - ``clknet_2_0_0_clock_south_tap_1`` drives 11 DAC and reset registers along the south edge from x = 184 to 251 um on 72 um of M2, and its five farthest read 61.3 to 69.3 ps.
 
+Clock paths at SS
+-----------------
+
+``make clock-path`` traces the launch clock path of the latest tile flip-flop and of the latest top flip-flop at SS, flat across both levels, with the routed length and layers of each net from the databases.
+Each row is a cell, the net it drives (length and layers), the cell's delay, the wire's delay to the next pin, the slew there and the arrival at the cell's output, in ps::
+
+   latest tile flip-flop g_tile[5].u_tile/gain_table.tap_table[2].bank_table[0].entry_register[3].value[17]$_DFF_P_/CLK at 477.2 ps at the pin
+   cell | master | net um | layers (um) | cell | wire | slew | arrival
+   core_clk | port | 6.8 | M5 5.1, M6 1.4, M4 0.1, M3 0.1 | 6.5 | 0.0 | 20.8 | 6.5
+   clock_root | BUFx16f_L | 131.1 | M6 130.1, M5 0.6, M4 0.3 | 25.8 | 15.9 | 52.2 | 32.4
+   clock_trunk | BUFx16f_L | 130.8 | M6 129.2, M4 0.7, M2 0.5, M3 0.3, M5 0.2 | 33.0 | 24.8 | 78.9 | 81.3
+   clock_branch | BUFx16f_L | 267.0 | M6 265.7, M5 0.9, M4 0.4 | 42.0 | 19.2 | 69.3 | 148.1
+   clock_south_1 | BUFx16f_L | 137.6 | M6 133.2, M5 3.3, M2 0.6, M3 0.4, M7 0.2 | 38.0 | 9.5 | 39.8 | 205.3
+   clock_south_10 | BUFx16f_L | 68.8 | M4 66.5, M5 1.2, M3 1.1 | 33.6 | 16.9 | 61.7 | 248.4
+   g_tile[5].u_tile/clkbuf_0_clk | BUFx12_L | 53.6 | M5 30.1, M4 23.0, M3 0.5 | 43.0 | 3.0 | 25.8 | 308.4
+   g_tile[5].u_tile/clkbuf_2_2__f_clk | BUFx12_L | 62.6 | M4 35.6, M5 25.4, M3 1.5, M2 0.1 | 35.8 | 7.3 | 37.5 | 347.2
+   g_tile[5].u_tile/clkbuf_leaf_14_clk | BUFx12_L | 9.1 | M4 4.3, M5 4.3, M3 0.5 | 36.7 | 0.8 | 20.0 | 391.2
+   g_tile[5].u_tile/gain_table.tap_table[2].bank_table[0].entry_register[3].gate.gate | ICGx1_L | 1.9 | M4 0.8, M3 0.6, M2 0.4 | 22.6 | 0.2 | 21.8 | 414.6
+   g_tile[5].u_tile/clkbuf_0_gain_table.tap_table[2].bank_table[0].entry_register[3].gate.gated_clk | BUFx12_L | 10.5 | M5 9.1, M4 1.0, M3 0.3 | 28.5 | 0.6 | 13.5 | 443.4
+   g_tile[5].u_tile/clkbuf_1_0__f_gain_table.tap_table[2].bank_table[0].entry_register[3].gate.gated_clk | BUFx12_L | 26.2 | M3 16.1, M4 8.0, M2 1.8, M5 0.3 | 29.4 | 3.9 | 24.1 | 473.3
+   latest top flip-flop u_capture_memory.select[3]$_SDFF_PN0_/CLK at 521.3 ps at the pin
+   cell | master | net um | layers (um) | cell | wire | slew | arrival
+   core_clk | port | 6.8 | M5 5.1, M6 1.4, M4 0.1, M3 0.1 | 6.5 | 0.0 | 20.8 | 6.5
+   clock_root | BUFx16f_L | 131.1 | M6 130.1, M5 0.6, M4 0.3 | 25.8 | 15.9 | 52.2 | 32.4
+   clock_trunk | BUFx16f_L | 130.8 | M6 129.2, M4 0.7, M2 0.5, M3 0.3, M5 0.2 | 33.0 | 24.8 | 78.9 | 81.3
+   clock_riser | BUFx16f_L | 128.7 | M7 125.8, M5 1.2, M6 1.2, M3 0.5 | 36.7 | 22.8 | 73.7 | 142.8
+   clock_north_branch | BUFx16f_L | 368.8 | M6 266.8, M5 101.3, M7 0.4, M3 0.2 | 36.4 | 51.5 | 157.6 | 202.0
+   clock_north_0 | BUFx16f_L | 138.8 | M6 96.3, M4 36.8, M5 4.6, M3 0.6, M7 0.3, M2 0.2 | 49.4 | 9.6 | 44.0 | 302.9
+   clock_north_01_delay_34 | BUFx2_L | 0.4 | M2 0.3, M3 0.1 | 32.5 | 0.2 | 19.9 | 345.0
+   clock_north_01 | BUFx16f_L | 10.2 | M5 9.2, M3 0.6, M4 0.4 | 22.8 | 0.7 | 9.5 | 368.1
+   clkbuf_0_clock_north_01 | BUFx12_L | 125.0 | M6 50.8, M7 40.0, M5 32.0, M4 1.5, M3 0.7 | 32.2 | 16.2 | 60.4 | 401.0
+   clkbuf_1_1__f_clock_north_01 | BUFx12_L | 94.6 | M6 47.5, M5 43.6, M4 2.4, M3 1.0 | 45.9 | 8.3 | 41.9 | 463.0
+   clkbuf_leaf_9_clock_north_01 | BUFx12_L | 84.9 | M2 52.9, M3 32.1 | 40.9 | 9.1 | 39.0 | 512.2
+
+The tiles' first clock buffers see the edge at 259 to 267 ps (``make flat-timing``'s arrivals), inside the plan's 300 ps outside the tile, and the tile's own tree adds up to 212 ps, inside its 250 ps.
+The top's latest flip-flops sit in the north strip behind two items that the table shows: ``clock_north_branch`` drives 368.8 um (266.8 um of M6 and 101.3 um of M5) to ``clock_north_0`` with 51.5 ps of wire delay and 157.6 ps of slew at SS, and the balancing delay ``clock_north_01_delay_34`` with the tap buffer after it adds 55.3 ps, which the tree stage put there to meet the tiles' mean arrival on placement parasitics.
+The routed top flip-flops then stand 44 ps after the latest tile flip-flop (521.3 against 477.2 ps); taking one delay buffer out of that tap, and a repeater on ``clock_north_branch``, are the changes that this table supports for the tree stage.
+
 Repairs tried on the routed database
 ------------------------------------
 

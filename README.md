@@ -9,36 +9,39 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 
 ![The macro routed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
-**Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, and again in the clean checkout's run below).
-The top is routed to GDS with its designed clock trunk and trees and an ECO stage on the extracted wires (`runs/top_third_route.rst`).
-`make signoff` ran once from a clean checkout (commit 3da3c9c, brought forward to 294e144 before its ECO stage, which alone reads the changed file) and took 4 h 18 min 24 s (15,504 s).
-In that run the top's whole sign-off gives SIGNOFF OPEN: 26 checks pass, drc, lvs and slack among them (setup +17.9 ps, hold +0.9 ps, `func` and `shift` at SS, TT and FF), and three are open items of `signoff/pending`: signal slew on two nets across the tile row, clock slew at the westmost feeders' bit-31 registers, and IR drop in the top strip and at the SRAMs.
-The project's own checks add clock insertion and skew at SS and the drop of both levels together; the Liberty models' agreement on early output arrivals, which failed in that run, passes on the same layouts since commit fa46983.
+**Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, and again at 7d45eaa, whose tile inputs are those of the current flow).
+The top is routed to GDS with its designed clock trunk and trees, the closure fixes of the plan and an ECO stage on the extracted wires; the figures below come from the layout that the flow of commit c92d7be built (`runs/top_fourth_route.rst`).
+Its whole sign-off gives SIGNOFF FAIL with 27 checks passed, drc, lvs, slack, electrical and ir among them (setup +17.4 ps, hold +1.8 ps, `func` and `shift` at SS, TT and FF; static drop 1.88%):
+routing fails on one M3 spacing miss that the ECO stage's detailed route left between VSS and one signal net, and clocks stay open at 74.0 ps of clock slew at TT on 7 of 2,685 clock pins (`signoff/pending`).
+The project's own checks pass for clock insertion and skew against the specification's limits, Liberty agreement, IR drop of both levels, utilization, channels, SLVT share, scan shift and the reset simulation; the plan's split of the insertion between the levels and the flat hold of the stream inputs are open (`signoff/pending`).
+The ECO stage now also splits the two clock leaf nets that carry the slew misses (commit 846e83e); that stage has not run since, so no routed figure of it exists, and `make top-gds` at HEAD runs the ECO stage again (about 2 h 25 min).
+`make signoff` has not run from a clean checkout on this layout; its last clean-checkout run was on the layout of commit 294e144 (4 h 18 min 24 s, `runs/top_third_route.rst`).
 The RTL is frozen at commit 5d676b7 (see RTL freeze in `doc/plan.rst`).
-Each row below names the run and commit of its figure; "294e144" is the layout that `make signoff` built in the clean checkout.
+Each row below names the run and commit of its figure; "c92d7be" is the top built by the flow of that commit from the tile of 7d45eaa.
 
 ## Targets and results
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | setup slack +155.1 ps, TNS 0, routed and extracted (sign-off) | tile sign-off, a29dcc9 and 294e144 |
-| core clock, top | 1.111 ns | setup +17.9 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | `make signoff`, top sign-off slack, 294e144 |
-| hold at FF | 8 ps uncertainty | tile +10.9 ps; top +0.9 ps (sign-off, into SRAM 7's chip enable) | a29dcc9, 294e144 |
-| flat timing across both levels | setup and hold met | `func`: setup +17.9 ps at SS, hold +0.9 ps at FF; `shift`: setup +515.8 ps at SS, hold +0.8 ps at FF; between the levels setup +159.2 ps, hold +5.6 ps | `make flat-timing` in `make signoff`, 294e144 |
-| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | met at both levels (sign-off slack, every port constrained) | a29dcc9, 294e144 |
-| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 636.3 ps at SS over both levels (fails; the westmost feeders' gated flip-flops), 441.4 ps at FF; tile trees 211.4 ps at SS | `make clock-insertion` in `make signoff`, 294e144 |
-| core clock skew | 100 ps (50 ps inside a level) | 117.1 ps at SS over both levels (fails), 90.2 ps at FF; inside the tile 41.3 ps, inside the top 94.5 ps (fails), between the levels' means 2.4 ps | `make clock-insertion` in `make signoff`, 294e144 |
-| tile utilization | 58% | 57.3% routed | `make level-figures` in `make signoff`, 294e144 |
-| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures` in `make signoff`, 294e144 |
-| SLVT share | 35% of cells | tile 13.0%, top 11.9% routed | `make level-figures` in `make signoff`, 294e144 |
-| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.20% on VDD, 0.19% on VSS; top 3.84% on VDD at SRAM 2, 4.21% on VSS at SRAM 0 (fails, estimate); both levels 4.04% and 4.40% (fails) | tile and top sign-off, `make ir-total` in `make signoff`, 294e144 |
+| core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | setup slack +155.1 ps, TNS 0, routed and extracted (sign-off) | tile sign-off, a29dcc9 and 7d45eaa |
+| core clock, top | 1.111 ns | setup +17.4 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off, c92d7be |
+| hold at FF | 8 ps uncertainty | tile +10.9 ps; top +1.8 ps (sign-off, from `s_axis_tdata[73]` into `u_feeder.beat_data[73]`) | 7d45eaa, c92d7be |
+| flat timing across both levels | setup and hold met | `func`: setup +17.4 ps at SS, hold -15.4 ps at FF (fails, see open items); `shift`: setup +518.3 ps at SS, hold -19.5 ps at FF (fails); between the levels setup +186.3 ps, hold +17.8 ps | `make flat-timing`, c92d7be |
+| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | met at both levels (sign-off slack, every port constrained) | 7d45eaa, c92d7be |
+| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 521.3 ps at SS over both levels, 359.5 ps at FF; tile trees 210.0 ps at SS; the top's flip-flops miss the plan's 300 ps for the trunk and top trees | `make clock-insertion`, c92d7be |
+| core clock skew | 100 ps (50 ps inside a level) | 92.9 ps at SS and 80.6 ps at FF over both levels; inside the tile 41.3 ps, inside the top 78.1 ps at SS (misses the plan's 50 ps), between the levels' means 22.8 ps | `make clock-insertion`, c92d7be |
+| clock slew at TT | 60 ps (sign-off) | 74.0 ps on 7 of 2,685 clock pins (fails, open) | top sign-off, c92d7be |
+| tile utilization | 58% | 57.3% routed | `make level-figures`, 7d45eaa |
+| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, c92d7be |
+| SLVT share | 35% of cells | tile 13.0%, top 11.4% routed | `make level-figures`, 7d45eaa and c92d7be |
+| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.201% on VDD, 0.189% on VSS; top 1.882% and 1.449%; both levels 2.083% and 1.638% (estimates) | tile and top sign-off, `make ir-total`, c92d7be |
 | stream beat to DAC code | 16 cycles, equal in all chains | 14 cycles, equal in all chains | bench `test=workload`, every run since 5d676b7 |
 | throughput | 8 complex samples per cycle | 8 | bench `test=workload`, every run since 5d676b7 |
-| Liberty models within 10 ps of the routed level | 10 ps | late and early model of each level: tile 0.29, 0.28 and 0.29 ps, macro 0.33, 0.32 and 0.33 ps at SS, TT and FF (`runs/liberty_early_arcs.rst`) | `make liberty-check` at commit fa46983 on the layouts of 294e144 |
-| scan shift through every chain | all chains | tile 2 of 2, top 17 of 17 on the routed netlist with the tile inlined | `make scan-sim-tile`, `make scan-sim-top` in `make signoff`, 294e144 |
-| no control output unknown after reset | four-state | passes | `make reset-sim`, every CI run and `make signoff`, 294e144 |
-| cells | tile 26,000, top 12,000 | tile 25,182 synthesized, 28,601 routed; top 8,148 synthesized, 17,330 routed with taps, clock, repair and 223 ECO hold buffers | 294e144 |
-| `make signoff` from a clean checkout | runs in one go | 4 h 18 min 24 s (15,504 s), both levels to GDS in 2 h 40 min, both sign-off runs and the own checks | `make signoff`, 3da3c9c and 294e144 (`runs/top_third_route.rst`) |
+| Liberty models within 10 ps of the routed level | 10 ps | late and early model of each level: tile 0.29, 0.28 and 0.29 ps, macro 0.33, 0.33 and 0.33 ps at SS, TT and FF | `make liberty-check`, c92d7be |
+| scan shift through every chain | all chains | tile 2 of 2, top 17 of 17 on the routed netlist with the tile inlined (2,095 or 2,096 flip-flops a core chain, 79 in the fabric chain) | `make scan-sim-tile`, `make scan-sim-top`, c92d7be |
+| no control output unknown after reset | four-state | passes (416 core edges, 2,897 output checks) | `make reset-sim`, every CI run and c92d7be |
+| cells | about 220,000 placed (tile 26,000, top 12,000 in the plan) | 246,507 placed: 8 tiles of 28,601 (25,182 synthesized) and the top's own 17,699 (8,148 synthesized, with taps, clock tree, repair and ECO buffers); `TAPS` = 3 because three taps come nearest the plan's 26,000 cells a tile (18,410 at `TAPS` = 2) | tile and top sign-off, 7d45eaa and c92d7be |
+| `make signoff` from a clean checkout | runs in one go | 4 h 18 min 24 s (15,504 s) on the layout of 294e144; not yet run on the layout of c92d7be | `runs/top_third_route.rst` |
 
 Figures that rest on the SRAMs' typical-only view (the top's timing, power and drop) are estimates.
 
@@ -48,26 +51,20 @@ Closed:
 - specification, reference model and testbench (12 runs, about 30 s together), passing at both levels, with 100% line and branch coverage (in CI) and 29 of 30 and 20 of 20 mutants caught;
 - RTL of both levels at full size, `TAPS` = 3, frozen at commit 5d676b7;
 - constraints per level and mode, and the early sign-off of both placed levels;
-- both levels routed to GDS, the tile's hand-off views written one corner a session from an SDC without driving cell and load, and the whole sign-off run at both levels;
-- `make signoff` from a clean checkout in one run (4 h 18 min 24 s): both levels to GDS, both sign-off runs, and the own checks;
-- the four-state reset simulation (`make reset-sim`), the scan shift through every chain of both levels, and flat timing in both modes.
+- the tile's sign-off (SIGNOFF PASS) and its hand-off views, written one corner a session from an SDC without driving cell and load;
+- the top's signal slew across the tile row (no pin over 320 ps since M3 and M5 are closed in the channels) and its static drop (1.88% against 2%, both levels 2.08%), which were open on the layout of 294e144;
+- clock insertion and skew against the specification's 600 ps and 100 ps at SS and FF;
+- the four-state reset simulation, the scan shift through every chain of both levels, and the Liberty agreement of both levels at SS, TT and FF.
 
-Open items of the sign-off and of the own checks on the layout of commit 294e144 (each is a row of `signoff/pending` with its figure and cause):
-- signal slew: two repeater nets across the tile row (372.8 ps at SS against 320 ps), routed 127.7 um on M3 through a channel between tiles although driven by a BUFx16f since the ECO stage strengthens such drivers;
-- clock slew (102.3 ps at TT against 60 ps, 13 registers) and clock insertion and skew (636.3 ps and 117.1 ps at SS): all 125 top flip-flops over 600 ps are the westmost feeder's gated registers, and the slew misses are bit 31 of those entries, placed 130 um east of the other bits beside `u_feeder.beat_data[31]`;
-- IR drop in the top strip (3.84% on VDD at SRAM 2, 4.21% on VSS at SRAM 0, estimate), which lies beyond the last row of VDD bumps; its cells read up to 2.98% on VDD and the SRAMs about one point more through their macro grid;
+Open, on the layout of commit c92d7be (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
+- routing: one M3 spacing miss between VSS and `net4053` (a capture-tree fanout net, x = 304.5 um, y = 135.6 um) that the ECO stage's reroute left after 64 passes; a reroute of that net on the routed database stopped with DRT-1231 (no access point) on an unrelated scan-enable pin, with and without pin access computed again, so the miss is to be removed by the ECO stage's next full reroute;
+- clock slew: 74.0 ps at TT against 60 ps on 7 pins of two leaf nets that span 66 um (`clknet_leaf_9_clock_north_10`, `clknet_2_0_0_clock_south_tap_1`); the ECO stage splits both since commit 846e83e, not yet run;
+- the plan's split of the clock budget: the top's flip-flops reach 521.3 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops (428.4 to 477.2 ps), and the top's own skew is 78.1 ps at SS against 50 ps;
+- flat timing: input hold of the stream registers reads -15.4 ps at FF in the flat session, whose port reference is the mean clock arrival over all 33,531 flip-flops, where sign-off's mean over the top's own registers gives +1.8 ps; the hand-off SDCs state sign-off's mean;
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
 - the reset synchronizers' stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear).
 
-The first three have fixes in the flow that were judged before detailed routing and have no routed figure yet: the feeder's clock gates stand at their own chains and the trunk is routed on M5 to M7 (`runs/top_clock_insertion.rst`), M3 and M5 are closed in the channels so that every net across the tile row takes M7 (`runs/top_crossing_nets.rst`), and the grid has denser straps over the top strip and the SRAMs (`runs/top_power_grid.rst`).
-The Liberty models now agree within 0.33 ps, because each late model has an early model beside it with the earliest clock-to-output (`runs/liberty_early_arcs.rst`).
-Sign-off's drop analysis of the top gives each tile its own run's power at its supply pins, so review case S3 is covered by sign-off's ir check, and `make ir-total` fails without the power check's statement of it.
-
-Closure run in progress (`runs/top_fourth_route.rst`): a top built with those fixes from the routed tile of commit 7d45eaa (tile sign-off SIGNOFF PASS again, 28 checks) routed globally in 1 min 6 s with no overflow, once the four nets onto the tiles' clock pins kept the default rule.
-Its first detailed route, with a double-width rule on the other ten trunk nets, still had 111 violations after 25 passes, 84 of them rectangle-only on M5, and was stopped.
-With double spacing only (commit ec8c4a3) the tree stage puts the tiles' clock pins at 288 ps and the top's flip-flops at 453.0 to 492.3 ps at SS, and detailed routing ended with no violation after 1 h 51 min, at setup +20.2 ps and hold -40.0 ps on the extracted routes before the ECO stage.
-The ECO stage's hold repair ended its table at -0.465 ps on one scan input with warning RSZ-0064, and its reroute, the GDS and the sign-off of this top had not finished, so no routed figure of the fixes exists yet.
-The hand-off additions (per-corner SDCs, the abutted pair's database, GDS, timing and drop) and `make clock-path` are written and have not run on a layout.
+Hand-off (`make handoff`, `make handoff-check`, `make pair`, `make pair-timing`, `make pair-drc`, `make ir-east`): see the runs table for what has run on this layout; release 1.0 has not been made.
 
 ## Using the repository
 
