@@ -476,11 +476,11 @@ It counts from the bumps, and any drop in the package and bumps comes on top of 
    * - static drop, top level, west instance, VDD and VSS
      - 1.882% and 1.449% (top sign-off, c92d7be, an estimate)
    * - static drop, top level, east instance, VDD and VSS
-     - not yet measured (``make ir-east`` runs sign-off's ir check with the east instance's bumps)
+     - 1.986% at SRAM 7 and 1.027% (``make ir-east``, sign-off's ir check with the east instance's bumps, c92d7be, an estimate)
    * - static drop, tile, VDD and VSS
      - 0.201% and 0.189% (tile sign-off, commit 7d45eaa)
    * - static drop, both levels, VDD and VSS
-     - 2.083% and 1.638% for the west instance (``make ir-total``, c92d7be, an estimate)
+     - 2.083% and 1.638% for the west instance (``make ir-total``, c92d7be), 2.187% and 1.216% for the east instance with the tile's figures added, estimates
 
 The top strip, north of y = 130.68 um, lies beyond the last row of ``VDD`` bumps and draws its current from the south.
 The power and drop figures rest on the typical-only view of the SRAMs and are estimates.

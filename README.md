@@ -34,7 +34,7 @@ Each row below names the run and commit of its figure; "c92d7be" is the top buil
 | tile utilization | 58% | 57.3% routed | `make level-figures`, 7d45eaa |
 | channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, c92d7be |
 | SLVT share | 35% of cells | tile 13.0%, top 11.4% routed | `make level-figures`, 7d45eaa and c92d7be |
-| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.201% on VDD, 0.189% on VSS; top 1.882% and 1.449%; both levels 2.083% and 1.638% (estimates) | tile and top sign-off, `make ir-total`, c92d7be |
+| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.201% on VDD, 0.189% on VSS; top 1.882% and 1.449% (west instance), 1.986% and 1.027% (east instance under the same bump grid); both levels 2.083% and 1.638% (estimates) | tile and top sign-off, `make ir-total`, `make ir-east`, c92d7be |
 | stream beat to DAC code | 16 cycles, equal in all chains | 14 cycles, equal in all chains | bench `test=workload`, every run since 5d676b7 |
 | throughput | 8 complex samples per cycle | 8 | bench `test=workload`, every run since 5d676b7 |
 | Liberty models within 10 ps of the routed level | 10 ps | late and early model of each level: tile 0.29, 0.28 and 0.29 ps, macro 0.33, 0.33 and 0.33 ps at SS, TT and FF | `make liberty-check`, c92d7be |
