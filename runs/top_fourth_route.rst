@@ -162,7 +162,7 @@ Repairs tried on the routed database
 ------------------------------------
 
 A scripted stage after the ECO stage split both leaf nets (each group beyond the widest gap between its flip-flops takes a buffer of its own, driven from the leaf buffer's input net) and rerouted them and ``net4053`` alone.
-Its detailed route stopped in the first pass, as had a reroute of ``net4053`` alone before it, the first without and the second with pin access computed again::
+Its detailed route stopped in the first pass, as did two reroutes of ``net4053`` alone, one before it without pin access computed again and one after it with the router told to keep the stored access points (``-no_pin_access``)::
 
    [ERROR DRT-1231] Pin u_feeder.g_chain\[5\].g_entry\[1\].stored\[29\]$_DFF_P_/SE does not have access point
 

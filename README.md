@@ -57,7 +57,7 @@ Closed:
 - the four-state reset simulation, the scan shift through every chain of both levels, and the Liberty agreement of both levels at SS, TT and FF.
 
 Open, on the layout of commit c92d7be (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
-- routing: one M3 spacing miss between VSS and `net4053` (a capture-tree fanout net, x = 304.5 um, y = 135.6 um) that the ECO stage's reroute left after 64 passes; a reroute of that net on the routed database stopped with DRT-1231 (no access point) on an unrelated scan-enable pin, with and without pin access computed again, so the miss is to be removed by the ECO stage's next full reroute;
+- routing: one M3 spacing miss between VSS and `net4053` (a capture-tree fanout net, x = 304.5 um, y = 135.6 um) that the ECO stage's reroute left after 64 passes; three reroutes of that net on the routed database stopped with DRT-1231 (no access point) on an unrelated scan-enable pin, with pin access computed again, without it and with the stored access points only, so the miss is to be removed by the ECO stage's next full reroute;
 - clock slew: 74.0 ps at TT against 60 ps on 7 pins of two leaf nets that span 66 um (`clknet_leaf_9_clock_north_10`, `clknet_2_0_0_clock_south_tap_1`); the ECO stage splits both since commit 846e83e, not yet run;
 - the plan's split of the clock budget: the top's flip-flops reach 521.3 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops (428.4 to 477.2 ps), and the top's own skew is 78.1 ps at SS against 50 ps;
 - flat timing: input hold of the stream registers reads -15.4 ps at FF in the flat session, whose port reference is the mean clock arrival over all 33,531 flip-flops, where sign-off's mean over the top's own registers gives +1.8 ps; the hand-off SDCs state sign-off's mean;
