@@ -75,6 +75,8 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it lies.
   It runs the model's tests, the locked limits, the bench at both levels, the mutants, the tile's flow through placement and its checks, and the early sign-off of both levels.
 - `make tile` builds the tile through timing repair and checks it, `make tile-signoff` takes it to GDS and runs its sign-off, and `make -k own-checks` runs the project's own checks. Each stage runs again only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs the sign-off command at each level and then the project's own checks (flat timing, clock insertion and skew, Liberty agreement, IR drop of both levels, utilization, channels and SLVT share, scan shift of both levels, reset simulation), and writes its wall time to `build/signoff_time.txt`; it took 4 h 18 min in a clean checkout on this machine's 15 cores, and exits with status 1 while an own check fails.
+  It then builds and checks the hand-off views (`make handoff handoff-check`) and times the sync bus of two abutted macros (`make pair-timing`).
+- `make pair` and `make pair-drc` build two abutted macros from the hand-off GDS and LEF and run sign-off's drc on them; `make ir-east` runs sign-off's drop analysis with the bumps over the east instance; `make clock-path` tabulates the latest clock paths of both levels at SS.
 - `build/` holds every result. Make it a link to a folder under `/var/cache` before the first run.
 
 | Folder | Contents |
