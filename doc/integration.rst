@@ -496,7 +496,7 @@ The chip drives only the ``sync_in`` pins of the west instance, on the M6 tracks
 Every other pin of each instance is connected by the chip separately.
 
 The LEF closes M1 to M8 over the whole macro and M9 over its supply straps, and the chip can route over either instance only in the M9 lanes between the strap pairs.
-The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``), which has not run yet.
+The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``); on the views of the top routed by the flow of commit c92d7be it spent 1 h 20 min holding the pair's GDS to its database before the deck started on its 386 windows, and it had not finished when these notes were written, so the seam's design rules are not yet measured.
 
 The sync bus is registered once in each macro (``sync_out`` is ``sync_in`` delayed by one ``core_clk`` cycle), so the east instance sees the bus one core cycle after the west instance.
 Its frame strobe, timestamps and transmit enables lag by one cycle, and so do the bank swaps and captures triggered by the strobe and the DAC codes that the transmit enables apply to.
@@ -585,6 +585,6 @@ Open items
 ----------
 
 The macro is not signed off.
-The last whole sign-off, on the layout of commit 294e144, left open the signal slew of two nets across the tile row, the clock slew at registers of the westmost stream feeder, the core clock insertion and skew at SS, and the static drop in the top strip, whose fixes have not yet been routed and signed off.
-The hand-off views have not been built from a layout with those fixes, and the drop of the east instance, the skew window of the sync bus and the design rules of the abutted pair are not yet measured.
-The README lists each open item with its figure.
+Sign-off of the top routed by the flow of commit c92d7be fails on one M3 spacing miss left by the router and holds the clock slew of seven registers open (74.0 ps at TT against 60 ps); the ECO stage that addresses both has not run since its change.
+The plan's split of the clock insertion between the levels and the flat timing of the stream inputs' hold against the flat netlist's port reference are open as well, and the design rules of the abutted pair are not yet measured.
+The README lists each open item with its figure and cause.

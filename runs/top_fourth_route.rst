@@ -169,7 +169,14 @@ Its detailed route stopped in the first pass, as did two reroutes of ``net4053``
 The database holds a preferred access point for that pin, which the ECO stage's route of every net had used.
 The split is therefore part of the ECO stage since the commit after this record's layout (``flow/txdfe/clock_split.tcl``, ahead of the repairs, so that hold is repaired with the new arrivals and every net is routed again after it); it has not run yet.
 
+Hand-off and pair
+-----------------
+
+From this layout ``make handoff`` built every view and ``make handoff-check`` passed each item (netlist, LEF, Liberty, pins, SPEF, SDC, copies, GDS), and failed, as it must, on the pin-order file with one ``sync_out`` pin off its partner's track.
+``make pair-timing`` passed at SS, TT and FF (east ``core_clk`` from 533.5 ps before to 334.6 ps after the west one) and failed with the east pin 1,000 ps late.
+``make ir-east`` gave the east instance 1.986% on VDD at SRAM 7 and 1.027% on VSS (sign-off's ir and power checks, ``SIGNOFF PARTIAL`` as for any ``--only`` run).
+
 Not run
 -------
 
-``make clock-path``'s table and the flat own checks of this top are in ``runs/runs.rst`` once they have run; the abutted pair's design rules had not finished when this record was written.
+``make pair-drc`` spent 1 h 20 min in sign-off's holding of the pair's GDS to its database before the deck started on 386 windows at 8 workers, and had not finished at the end of this record; ``make signoff`` from a clean checkout and ``signoff run --release`` have not run on this layout.
