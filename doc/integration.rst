@@ -496,7 +496,7 @@ The chip drives only the ``sync_in`` pins of the west instance, on the M6 tracks
 Every other pin of each instance is connected by the chip separately.
 
 The LEF closes M1 to M8 over the whole macro and M9 over its supply straps, and the chip can route over either instance only in the M9 lanes between the strap pairs.
-The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``); on the views of the top routed by the flow of commit c92d7be it spent 1 h 20 min holding the pair's GDS to its database before the deck started on its 386 windows, and it had not finished when these notes were written, so the seam's design rules are not yet measured.
+The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``); on the views of the top routed by the flow of commit c92d7be it ran for 1 h 10 min before the deck started on its 386 windows, and it had not finished when these notes were written, so the seam's design rules are not yet measured.
 
 The sync bus is registered once in each macro (``sync_out`` is ``sync_in`` delayed by one ``core_clk`` cycle), so the east instance sees the bus one core cycle after the west instance.
 Its frame strobe, timestamps and transmit enables lag by one cycle, and so do the bank swaps and captures triggered by the strobe and the DAC codes that the transmit enables apply to.

@@ -179,4 +179,4 @@ From this layout ``make handoff`` built every view and ``make handoff-check`` pa
 Not run
 -------
 
-``make pair-drc`` spent 1 h 20 min in sign-off's holding of the pair's GDS to its database before the deck started on 386 windows at 8 workers, and had not finished at the end of this record; ``make signoff`` from a clean checkout and ``signoff run --release`` have not run on this layout.
+``make pair-drc`` ran for 1 h 10 min before the deck started on 386 windows at 8 workers, and had not finished at the end of this record; ``make signoff`` from a clean checkout and ``signoff run --release`` have not run on this layout.

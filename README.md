@@ -64,7 +64,7 @@ Open, on the layout of commit c92d7be (each is a row of `signoff/pending` or a f
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
 - the reset synchronizers' stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear).
 
-Hand-off, from the layout of c92d7be: `make handoff` builds every view and `make handoff-check` passes; the Liberty models agree within 0.33 ps at SS, TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 533.5 ps before to 334.6 ps after the west one's; `make ir-east` gives the east instance 1.986% and 1.027%; `make pair-drc` had not finished (over 1 h of sign-off's preparation before its deck started). Release 1.0 has not been made: the macro is not signed off, and `make signoff` from a clean checkout and `signoff run --release` have not run on this layout.
+Hand-off, from the layout of c92d7be: `make handoff` builds every view and `make handoff-check` passes; the Liberty models agree within 0.33 ps at SS, TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 533.5 ps before to 334.6 ps after the west one's; `make ir-east` gives the east instance 1.986% and 1.027%; `make pair-drc` had not finished (1 h 10 min before its deck started). Release 1.0 has not been made: the macro is not signed off, and `make signoff` from a clean checkout and `signoff run --release` have not run on this layout.
 
 ## Using the repository
 
