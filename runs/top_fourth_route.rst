@@ -179,4 +179,4 @@ From this layout ``make handoff`` built every view and ``make handoff-check`` pa
 Not run
 -------
 
-``make pair-drc`` ran for 1 h 10 min before the deck started on 386 windows at 8 workers, and had not finished at the end of this record; ``make signoff`` from a clean checkout and ``signoff run --release`` have not run on this layout.
+``make pair-drc`` ran for 1 h 10 min before the deck started on 386 windows at 8 workers, and had not finished at the end of this record; those windows are the fifth of the pair's 10 um windows that sign-off draws on a die of this size, so even a finished run checks the seam only where a drawn window falls on it; ``make signoff`` from a clean checkout and ``signoff run --release`` have not run on this layout.
