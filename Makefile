@@ -204,7 +204,7 @@ top-repair: top-place
 
 top-cts: top-repair
 	$(call stage,txdfe,cts,$(TOP)/cts.odb,$(call top_stage,repair,cts),\
-	  $(TOP)/repair.stamp flow/txdfe/cts.tcl flow/txdfe/outline.tcl flow/txdfe/libraries.tcl flow/libraries.tcl \
+	  $(TOP)/repair.stamp flow/txdfe/cts.tcl flow/txdfe/clock_split.tcl flow/txdfe/outline.tcl flow/txdfe/libraries.tcl flow/libraries.tcl \
 	  constraints/txdfe_func.sdc)
 
 top-route: top-cts
@@ -215,7 +215,7 @@ top-route: top-cts
 	$(call stage,txdfe,eco,$(TOP)/eco.odb,\
 	  STAGE_INPUT=$(TOP)/route.odb STAGE_OUTPUT=$(TOP)/eco.odb STAGE_REPORTS=$(TOP)/reports \
 	  $(ROUTE_OPENROAD) flow/txdfe/eco.tcl,\
-	  $(TOP)/route.stamp flow/txdfe/eco.tcl flow/txdfe/hold_fix.tcl flow/txdfe/clock_split.tcl flow/txdfe/channels.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
+	  $(TOP)/route.stamp flow/txdfe/eco.tcl flow/txdfe/hold_fix.tcl flow/txdfe/channels.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
 	$(call stage,txdfe,fill,$(TOP)/final.odb,\
 	  STAGE_INPUT=$(TOP)/eco.odb STAGE_OUTPUT=$(TOP)/final.odb $(OPENROAD) flow/txdfe/fill.tcl,\
 	  $(TOP)/eco.stamp flow/txdfe/fill.tcl)

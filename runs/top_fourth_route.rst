@@ -167,7 +167,16 @@ Its detailed route stopped in the first pass, as did two reroutes of ``net4053``
    [ERROR DRT-1231] Pin u_feeder.g_chain\[5\].g_entry\[1\].stored\[29\]$_DFF_P_/SE does not have access point
 
 The database holds a preferred access point for that pin, which the ECO stage's route of every net had used.
-The split is therefore part of the ECO stage since the commit after this record's layout (``flow/txdfe/clock_split.tcl``, ahead of the repairs, so that hold is repaired with the new arrivals and every net is routed again after it); it has not run yet.
+The split was then put in the ECO stage ahead of its repairs (commit 846e83e); a trial of that stage up to its legalization, on the database before it, split the same two nets and then stopped in hold repair::
+
+   [INFO RSZ-0046] Found 1559 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1907 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Connecting a buffer to a leaf buffer's input net takes that net's extracted parasitics away, so the trial timed it without wires.
+The split is therefore made in the tree stage, on placement parasitics, ahead of the tree's repairs (``flow/txdfe/cts.tcl``); there it split the same two nets, and the stage's estimate moved from setup +82.2 to +80.3 ps, with the same 2,768 hold buffers (2,769 before), and the top flip-flops at 446.9 to 491.6 ps at SS (453.0 to 492.0 before).
+It has not been routed yet.
 
 Hand-off and pair
 -----------------

@@ -324,6 +324,12 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# clock leaf nets spanning more than 60 um get a second buffer (flow/txdfe/clock_split.tcl), here on placement
+# parasitics: in the ECO stage, on extracted wires, the split took the parent nets' extracted parasitics away
+# and hold repair then ran into its buffer limit (RSZ-0060 after 1,907 buffers)
+source $::env(TXDFE_ROOT)/flow/txdfe/clock_split.tcl
+split_clock_leaves $block 60.0
+
 # the placed tree keeps its cells through every later repair, which would otherwise take out the delay chains to
 # gain setup on the paths that they launch, and so move the taps by up to 100 ps
 # their supply pins are joined first, because global_connect skips a cell that is marked do not touch

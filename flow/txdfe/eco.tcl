@@ -110,10 +110,6 @@ source $::env(TXDFE_ROOT)/flow/txdfe/channels.tcl
 
 global_route -start_incremental
 strengthen_row_crossings
-# clock leaf nets spanning more than 60 um get a second buffer, ahead of the repairs, so that hold is repaired
-# with the new arrivals
-source $::env(TXDFE_ROOT)/flow/txdfe/clock_split.tcl
-split_clock_leaves $block 60.0
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # hold is repaired to 15 ps beyond the SDC's 8 ps, because routing every net again moves it: with a margin of

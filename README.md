@@ -14,7 +14,7 @@ The top is routed to GDS with its designed clock trunk and trees, the closure fi
 Its whole sign-off gives SIGNOFF FAIL with 27 checks passed, drc, lvs, slack, electrical and ir among them (setup +17.4 ps, hold +1.8 ps, `func` and `shift` at SS, TT and FF; static drop 1.88%):
 routing fails on one M3 spacing miss that the ECO stage's detailed route left between VSS and one signal net, and clocks stay open at 74.0 ps of clock slew at TT on 7 of 2,685 clock pins (`signoff/pending`).
 The project's own checks pass for clock insertion and skew against the specification's limits, Liberty agreement, IR drop of both levels, utilization, channels, SLVT share, scan shift and the reset simulation; the plan's split of the insertion between the levels and the flat hold of the stream inputs are open (`signoff/pending`).
-The ECO stage now also splits the two clock leaf nets that carry the slew misses (commit 846e83e); that stage has not run since, so no routed figure of it exists, and `make top-gds` at HEAD runs the ECO stage again (about 2 h 25 min).
+The tree stage now also splits the two clock leaf nets that carry the slew misses (`flow/txdfe/clock_split.tcl`, tried at the tree stage only); no routed figure of it exists, and `make top-gds` at HEAD builds the top again from its tree stage (about 4 h 20 min: detailed route 1 h 51 min, ECO stage 2 h 25 min).
 `make signoff` has not run from a clean checkout on this layout; its last clean-checkout run was on the layout of commit 294e144 (4 h 18 min 24 s, `runs/top_third_route.rst`).
 The RTL is frozen at commit 5d676b7 (see RTL freeze in `doc/plan.rst`).
 Each row below names the run and commit of its figure; "c92d7be" is the top built by the flow of that commit from the tile of 7d45eaa.
@@ -58,7 +58,7 @@ Closed:
 
 Open, on the layout of commit c92d7be (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
 - routing: one M3 spacing miss between VSS and `net4053` (a capture-tree fanout net, x = 304.5 um, y = 135.6 um) that the ECO stage's reroute left after 64 passes; three reroutes of that net on the routed database stopped with DRT-1231 (no access point) on an unrelated scan-enable pin, with pin access computed again, without it and with the stored access points only, so the miss is to be removed by the ECO stage's next full reroute;
-- clock slew: 74.0 ps at TT against 60 ps on 7 pins of two leaf nets that span 66 um (`clknet_leaf_9_clock_north_10`, `clknet_2_0_0_clock_south_tap_1`); the ECO stage splits both since commit 846e83e, not yet run;
+- clock slew: 74.0 ps at TT against 60 ps on 7 pins of two leaf nets that span 66 um (`clknet_leaf_9_clock_north_10`, `clknet_2_0_0_clock_south_tap_1`); the tree stage now splits both (at the tree stage: setup +80.3 ps against +82.2 ps, the same 2,768 hold buffers), not yet routed; in the ECO stage, on extracted wires, the same split took the parent nets' parasitics away and hold repair stopped at its buffer limit (RSZ-0060 after 1,907 buffers);
 - the plan's split of the clock budget: the top's flip-flops reach 521.3 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops (428.4 to 477.2 ps), and the top's own skew is 78.1 ps at SS against 50 ps;
 - flat timing: input hold of the stream registers reads -15.4 ps at FF in the flat session, whose port reference is the mean clock arrival over all 33,531 flip-flops, where sign-off's mean over the top's own registers gives +1.8 ps; the hand-off SDCs state sign-off's mean;
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
