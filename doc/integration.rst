@@ -585,6 +585,6 @@ Open items
 ----------
 
 The macro is not signed off.
-Sign-off of the top routed by the flow of commit c92d7be fails on one M3 spacing miss left by the router and holds the clock slew of seven registers open (74.0 ps at TT against 60 ps); the ECO stage that addresses both has not run since its change.
+Sign-off of the top routed by the flow of commit c92d7be fails on one M3 spacing miss left by the router and holds the clock slew of seven registers open (74.0 ps at TT against 60 ps); the tree stage now splits the two clock nets concerned, and the top has not been routed again since.
 The plan's split of the clock insertion between the levels and the flat timing of the stream inputs' hold against the flat netlist's port reference are open as well, and the design rules of the abutted pair are not yet measured.
 The README lists each open item with its figure and cause.
