@@ -188,4 +188,4 @@ From this layout ``make handoff`` built every view and ``make handoff-check`` pa
 Not run
 -------
 
-``make pair-drc`` ran for 1 h 10 min before the deck started on 386 windows at 8 workers, and had not finished at the end of this record; those windows are the fifth of the pair's 10 um windows that sign-off draws on a die of this size, so even a finished run checks the seam only where a drawn window falls on it; ``make signoff`` from a clean checkout and ``signoff run --release`` have not run on this layout.
+``make pair-drc`` ran for 1 h 10 min before the deck started on 386 windows at 8 workers and took 2 h 29 min in all: SIGNOFF FAIL on drc: 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum), the first at (912.65, 142.99) um, which is (380.37, 142.99) um inside the east instance, in its top strip and not at the seam; the top's own drc passed because its 195 drawn windows missed them, so the macro itself breaks M4.W.3 there, cause not yet found; those windows are the fifth of the pair's 10 um windows that sign-off draws on a die of this size, so it checks the seam only where a drawn window falls on it; ``make signoff`` from a clean checkout and ``signoff run --release`` have not run on this layout.

@@ -61,10 +61,11 @@ Open, on the layout of commit c92d7be (each is a row of `signoff/pending` or a f
 - clock slew: 74.0 ps at TT against 60 ps on 7 pins of two leaf nets that span 66 um (`clknet_leaf_9_clock_north_10`, `clknet_2_0_0_clock_south_tap_1`); the tree stage now splits both (at the tree stage: setup +80.3 ps against +82.2 ps, the same 2,768 hold buffers), not yet routed; in the ECO stage, on extracted wires, the same split took the parent nets' parasitics away and hold repair stopped at its buffer limit (RSZ-0060 after 1,907 buffers);
 - the plan's split of the clock budget: the top's flip-flops reach 521.3 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops (428.4 to 477.2 ps), and the top's own skew is 78.1 ps at SS against 50 ps;
 - flat timing: input hold of the stream registers reads -15.4 ps at FF in the flat session, whose port reference is the mean clock arrival over all 33,531 flip-flops, where sign-off's mean over the top's own registers gives +1.8 ps; the hand-off SDCs state sign-off's mean;
+- design rules: the pair's drc finds 5,501 M4.W.3 markers (an M4 vertical width that is an even multiple of the minimum) inside the east instance's top strip, first at (380.37, 142.99) um, in windows that the top's own drc did not draw; cause not yet found;
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
 - the reset synchronizers' stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear).
 
-Hand-off, from the layout of c92d7be: `make handoff` builds every view and `make handoff-check` passes; the Liberty models agree within 0.33 ps at SS, TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 533.5 ps before to 334.6 ps after the west one's; `make ir-east` gives the east instance 1.986% and 1.027%; `make pair-drc` had not finished (1 h 10 min before its deck started). Release 1.0 has not been made: the macro is not signed off, and `make signoff` from a clean checkout and `signoff run --release` have not run on this layout.
+Hand-off, from the layout of c92d7be: `make handoff` builds every view and `make handoff-check` passes; the Liberty models agree within 0.33 ps at SS, TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 533.5 ps before to 334.6 ps after the west one's; `make ir-east` gives the east instance 1.986% and 1.027%; `make pair-drc` gives SIGNOFF FAIL on drc: 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum), the first at (912.65, 142.99) um, which is (380.37, 142.99) um inside the east instance, in its top strip and not at the seam; the top's own drc passed because its 195 drawn windows missed them, so the macro itself breaks M4.W.3 there, cause not yet found (2 h 29 min). Release 1.0 has not been made: the macro is not signed off, and `make signoff` from a clean checkout and `signoff run --release` have not run on this layout.
 
 ## Using the repository
 
