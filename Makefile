@@ -336,7 +336,9 @@ NAMED_NETLIST := $(NAMED)/$(notdir $(TOP_NETLIST))
 name_top = python3 scripts/net_names.py $(TOP_NETLIST) $(wildcard $(TOP_SPEF_DIR)/*.spef) --out $(NAMED)
 
 # flat timing of both levels, one mode and corner a session
+# each session reads the hand-off SDC of its mode and corner (make handoff-sdc)
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(OWN)/flat \
+  FLAT_SDC=build/handoff/txdfe_$(1)_$$(echo $(2) | tr A-Z a-z).sdc \
   TOP_NETLIST=$(NAMED_NETLIST) TOP_SPEF=$(NAMED)/$(2).spef \
   TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF_DIR)/$(2).spef \
   sta -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(OWN)/flat/$(1)_$(2).log
@@ -345,6 +347,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(OWN)/flat \
 flat-timing:
 	@mkdir -p $(OWN)/flat
 	$(name_top)
+	$(MAKE) --no-print-directory handoff-sdc
 	pids=""; \
 	for mode in func shift; do for corner in SS FF; do \
 	  ( $(call flat_session,$${mode},$${corner}) > /dev/null ) & pids="$$pids $$!"; \
@@ -357,10 +360,12 @@ flat-timing:
 # the clock arrivals come from the functional sessions, which run again only for new inputs; a session that
 # fails on slack still writes them
 $(OWN)/flat/func_%_clock.tsv: scripts/flat_timing.tcl scripts/routed_top.tcl scripts/corner_libraries.tcl constraints/txdfe_func.sdc \
+  scripts/handoff_sdc.tcl $(SIGNOFF_TOP)/report.json \
   $(TOP_NETLIST) $(TOP_SPEF_DIR)/%.spef $(TILE_NETLIST) $(TILE_SPEF_DIR)/%.spef
 	@mkdir -p $(OWN)/flat
 	rm -f $@
 	$(name_top)
+	$(MAKE) --no-print-directory handoff-sdc
 	-$(call flat_session,func,$*)
 	test -s $@
 

@@ -1,7 +1,7 @@
 # hand-off views of the routed macro, from the layout that TOP, SIGNOFF_TOP and SIGNOFF_TILE name, into build/handoff
 # the layout is only read here and never rebuilt, and the models, the named netlist and the named SPEF are those
 # that make liberty-check wrote and checked, so that target must have run on the same layout
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-sdc handoff-check
 HANDOFF := build/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY)/txdfe_$(corner).lib $(LIBERTY)/txdfe_$(corner)_early.lib)
@@ -25,7 +25,20 @@ handoff_sdc = SDC_MODE=$(1) SDC_CORNER=$(2) SDC_IN=constraints/txdfe_$(1).sdc SD
   grep -q '^SDC DONE' $(HANDOFF)/logs/sdc_$(1)_$(3).log
 HANDOFF_MODEL := $(wildcard model/*.py)
 
-handoff:
+# the SDCs alone, which the flat timing sessions read as well
+handoff-sdc:
+	$(call stage,handoff,sdc,$(HANDOFF)/txdfe_shift_ff.sdc,\
+	  for mode in func shift; do \
+	    pids=""; \
+	    for corner in SS TT FF; do \
+	      lower=$$(echo $$corner | tr A-Z a-z); \
+	      ( $(call handoff_sdc,$${mode},$${corner},$${lower}) ) & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || exit 1; done; \
+	  done,\
+	  $(HANDOFF_SDC_INPUTS))
+
+handoff: handoff-sdc
 	$(call stage,handoff,gds,$(HANDOFF)/txdfe.gds,cp $(TOP)/final.gds $(HANDOFF)/txdfe.gds,$(TOP)/final.gds)
 	$(call stage,handoff,lef,$(HANDOFF)/txdfe.lef,\
 	  LEF_DB=$(TOP)/final.odb LEF_OUT=$(HANDOFF)/txdfe.lef $(OPENROAD) scripts/handoff_lef.tcl,\
@@ -46,16 +59,6 @@ handoff:
 	    cp $(TILE_SPEF_DIR)/$${corner}.spef $(HANDOFF)/txdfe_tile_$${lower}.spef || exit 1; \
 	  done,\
 	  $(HANDOFF_SPEF))
-	$(call stage,handoff,sdc,$(HANDOFF)/txdfe_shift_ff.sdc,\
-	  for mode in func shift; do \
-	    pids=""; \
-	    for corner in SS TT FF; do \
-	      lower=$$(echo $$corner | tr A-Z a-z); \
-	      ( $(call handoff_sdc,$${mode},$${corner},$${lower}) ) & pids="$$pids $$!"; \
-	    done; \
-	    for pid in $$pids; do wait $$pid || exit 1; done; \
-	  done,\
-	  $(HANDOFF_SDC_INPUTS))
 	$(call stage,handoff,pin_order,$(HANDOFF)/txdfe_pins.tsv,\
 	  PIN_ORDER_DB=$(TOP)/final.odb PIN_ORDER_OUT=$(HANDOFF)/txdfe_pins.tsv $(OPENROAD) scripts/pin_order.tcl,\
 	  $(TOP)/final.odb scripts/pin_order.tcl)
@@ -73,7 +76,7 @@ handoff-check:
 
 # two macros abutted east to west, as the chip places them
 # the pair's database and GDS hold the hand-off views of the macro twice, the east one at the west one's width
-.PHONY: pair pair-timing pair-drc ir-east
+.PHONY: pair pair-timing pair-drc pair-abstract ir-east
 PAIR := build/pair
 PAIR_NETLIST := tests/cases/txdfe_pair.v
 SIGNOFF_PAIR := build/signoff/txdfe_pair
@@ -93,6 +96,21 @@ pair-drc: pair
 	signoff run -j $(SIGNOFF_CORES) signoff/txdfe_pair.toml --only drc --out $(SIGNOFF_PAIR) > build/signoff_pair.log 2>&1 \
 	  || { tail -n 20 build/signoff_pair.log; exit 1; }
 	tail -n 1 build/signoff_pair.log
+	$(MAKE) --no-print-directory pair-abstract
+
+# the pair's drc markers on the capture SRAMs' abstract pins: the SRAMs have no layout in the kit, and the top's
+# sign-off takes markers among a black box's pins as the abstract's own, but in the pair the SRAMs sit inside the
+# macro's GDS and are judged; this passes only if every marker of every failed rule lies on an SRAM pin shape on
+# the rule's layer, and must fail on a marker list with one marker in the tile row
+PAIR_BAD_MARKERS := tests/cases/pair_drc_marker_off_sram.txt
+pair_abstract = python3 scripts/pair_abstract_markers.py $(SIGNOFF_PAIR)/report.json $(1) $(TOP)/final.def \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(HANDOFF)/txdfe.lef
+
+pair-abstract:
+	@mkdir -p $(PAIR)/logs
+	$(call pair_abstract,$(SIGNOFF_PAIR)/drc/violations.txt) | tee $(PAIR)/logs/abstract_markers.log
+	! $(call pair_abstract,$(PAIR_BAD_MARKERS)) > $(PAIR)/logs/abstract_markers_bad.log 2>&1
+	grep -F 'PAIR ABSTRACT FAIL: 1 markers of the failed rules lie off the SRAMs' $(PAIR)/logs/abstract_markers_bad.log
 
 # the sync bus from the west macro's registers to the east macro's, timed with the macro's late and early models
 # at each corner with both clock pins on the same edge, and again with the east pin 1,000 ps late, which must fail

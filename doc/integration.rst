@@ -203,7 +203,7 @@ The port budgets are input and output delays on the clock of each port, taken fr
 The macro's SDC counts each delay from the mean arrival of the clock at the macro's registers, not from the clock pin.
 The time left inside the macro is the period less the setup uncertainty and the external delay (468 ps on each side of the sync bus, for example).
 Every port budget has a minimum of 0 ps, and the macro checks hold against a signal that changes at the mean clock arrival.
-The mean arrivals that sign-off measured on the top routed by the flow of commit c92d7be, over the top's own registers, are the references of the hand-off SDCs, which add them to each delay so that it counts from the clock pin:
+The mean arrivals that sign-off measured on the top routed by the flow of commit c92d7be, over the top's own registers, are the references of the hand-off SDCs, which add them to each input delay and take them off each output delay, so that each delay counts from the clock pin (the external register that captures an output is clocked at the mean arrival):
 
 .. list-table:: Mean clock arrival at the macro's registers, both modes (ps)
    :header-rows: 1
@@ -304,8 +304,9 @@ Each reset pin also clears the other domain's copy of its reset directly, and th
 
 The mean clock arrival comes from a helper of the sign-off tool that the chip's timing tools do not have.
 The hand-off therefore carries one SDC per mode and corner (``txdfe_MODE_CORNER.sdc``, for example ``txdfe_func_ss.sdc``), in which each delay counts from the clock pin.
-Each file is written on the routed netlist and SPEF of its corner, one corner per session, by adding the mean arrival measured at that corner to each port delay and to the shift-mode reset bounds.
-Where ``clk_core`` reaches the registers A ps after the edge at ``core_clk``, the stream inputs in that file have a maximum input delay of 445 + A ps and a minimum of A ps.
+Each file is written on the routed netlist and SPEF of its corner, one corner per session, by adding the mean arrival measured at that corner to each input delay and to the shift-mode reset bounds, and by taking it off each output delay.
+Where ``clk_core`` reaches the registers A ps after the edge at ``core_clk``, the stream inputs in that file have a maximum input delay of 445 + A ps and a minimum of A ps, and ``s_axis_tready`` has a maximum output delay of 445 - A ps and a minimum of -A ps (the register that captures it outside is clocked A ps after the edge).
+The hand-off SDCs of earlier builds added the arrival to the output delays as well, which made every output budget 2A ps too tight for setup and 2A ps too loose for hold; the flat timing of both levels, which reads these files, showed it.
 The arrivals used are given in the header comment of each file.
 The files keep the clocks, case analysis, driving cell (``BUFx4_ASAP7_75t_R``), output load (5 fF), derates and exceptions of the macro's SDCs, with their written reasons.
 

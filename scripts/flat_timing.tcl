@@ -29,8 +29,17 @@ foreach line [split $annotation "\n"] {
 }
 puts "annotation: [llength $unannotated] loaded nets without parasitics [lrange $unannotated 0 5]"
 
+# the hand-off SDC of this mode and corner: its port delays count from the clock pin, with the mean clock
+# arrival at the top's own registers that the top's sign-off measured added to each budget
+# the macro's own SDC takes that mean in the session that reads it, and here, with the tiles read as netlists, it
+# would be the mean over all 33,531 flip-flops, whose earlier tile flip-flops put the port reference earlier at FF
+# than sign-off's and read input hold of -15.4 ps where sign-off read +1.8 ps on the same path
+if {![file exists $::env(FLAT_SDC)]} {
+  puts "$failure: no hand-off SDC $::env(FLAT_SDC)"
+  exit 1
+}
 set ::clock_tree_built 1
-read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_$mode.sdc
+read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # paths between the levels pass a tile pin other than its clock
@@ -60,6 +69,7 @@ dict set figures cross_hold [worst_ns -path_delay min -through $boundary]
 # worst paths, across the tiles' pins as well
 sta::redirect_file_begin $out/$run.rpt
 puts "flat timing of txdfe, mode $mode, corner $process"
+puts "constraints: $::env(FLAT_SDC)"
 puts "top: $::env(TOP_NETLIST) $::env(TOP_SPEF)"
 puts "tile: $::env(TILE_NETLIST) $::env(TILE_SPEF)"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap} -digits 1

@@ -1,6 +1,6 @@
 # the macro's SDC counts each port delay from the mean arrival of its clock at the macro's registers, through the
-# sign-off helper that it sources, which the chip's tools don't have, so each delay of the written copy gets that
-# arrival added; the arrival is sign-off's own (its clock_arrival figures of the mode and corner in the top's
+# sign-off helper that it sources, which the chip's tools don't have, so each input delay of the written copy gets
+# that arrival added and each output delay has it taken off; the arrival is sign-off's own (its clock_arrival figures of the mode and corner in the top's
 # sign-off report), because that is the reference against which sign-off judged the port budgets; the helper on
 # the flat netlist averages over the tiles' flip-flops as well, and with that earlier reference the flat timing
 # of the top routed with the ECO stage of commit c92d7be read -15.4 ps of input hold at FF into the stream
@@ -37,7 +37,13 @@ proc resolved {line} {
   if {[regexp {^(set_(?:input|output)_delay) \{\*\}\$(\w+) (-max|-min) ([0-9.]+) (.+)$} $line -> command variable side value ports]} {
     if {![dict exists $reference $variable]} { error "unknown reference \$$variable" }
     set clock [dict get $reference $variable]
-    set delay [format %.1f [expr {$value + [dict get $means $clock]}]]
+    # an input's external launch comes at the reference's arrival plus the delay, so the arrival is added; an
+    # output's external capture comes at the reference's arrival, and the delay is taken from it, so the arrival
+    # is taken off: the first written files added it to outputs too, which asked 2 x 449.6 ps more of every output
+    # at SS and relaxed output hold by 2 x 297.6 ps at FF, and flat timing against them read -816.3 ps of setup at
+    # scan_out[0]
+    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+    set delay [format %.1f [expr {$value + $sign * [dict get $means $clock]}]]
     return "$command -clock $clock $side $delay $ports"
   }
   # a bound that adds a mean arrival: set_max_delay [shift_reset_bound CLOCK] ...
@@ -59,7 +65,8 @@ set out {}
 lappend out "# $mode mode of the Flagstone-TXDFE macro at $process, for the chip's timing around the macro"
 lappend out "# written by scripts/handoff_sdc.tcl from $::env(SDC_IN) on the routed macro: each port delay of that file"
 lappend out "# counts from the mean clock arrival at the macro's registers as sign-off measured it, here [format %.1f [dict get $means clk_core]] ps for clk_core and [format %.1f [dict get $means clk_fabric]] ps for clk_fabric"
-lappend out "# after the edge at the clock pin, and this file adds that arrival to each delay so that it counts from the pin"
+lappend out "# after the edge at the clock pin, and this file adds that arrival to each input delay and takes it off each output"
+lappend out "# delay, so that each counts from the clock pin"
 set skipping 0
 foreach line $lines {
   set trimmed [string trim $line]
