@@ -497,7 +497,11 @@ The chip drives only the ``sync_in`` pins of the west instance, on the M6 tracks
 Every other pin of each instance is connected by the chip separately.
 
 The LEF closes M1 to M8 over the whole macro and M9 over its supply straps, and the chip can route over either instance only in the M9 lanes between the strap pairs.
-The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``); on the views of the top routed by the flow of commit c92d7be it gives SIGNOFF FAIL on drc: 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum), the first at (912.65, 142.99) um, which is (380.37, 142.99) um inside the east instance, in its top strip and not at the seam; the top's own drc passed because its 195 drawn windows missed them, so the macro itself breaks M4.W.3 there, cause not yet found; the deck reads a fifth of the pair's 10 um windows, drawn by sign-off, so the seam is checked only where a drawn window falls on it.
+The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``); on the views of the top routed by the flow of commit c92d7be it gives SIGNOFF FAIL on drc with 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum) and no other rule.
+All 5,501 lie on the capture SRAMs' M4 supply pins (96 nm tall), where the macro grid's vias land (``make pair-abstract``, which fails on a marker anywhere else).
+The SRAMs have no layout in the kit and are empty cells in the hand-off GDS; sign-off of the macro takes them as black boxes drawn as their LEF pins and leaves markers among those pins to the abstract, but in the pair they sit inside the macro's GDS and are judged.
+The chip's own drc, with the SRAMs' real layout merged, decides these shapes; the rest of the pair's drawn windows are free of markers beyond those that stock blocks also show.
+The deck reads a fifth of the pair's 10 um windows, drawn by sign-off, so the seam is checked only where a drawn window falls on it.
 
 The sync bus is registered once in each macro (``sync_out`` is ``sync_in`` delayed by one ``core_clk`` cycle), so the east instance sees the bus one core cycle after the west instance.
 Its frame strobe, timestamps and transmit enables lag by one cycle, and so do the bank swaps and captures triggered by the strobe and the DAC codes that the transmit enables apply to.
@@ -587,5 +591,5 @@ Open items
 
 The macro is not signed off.
 Sign-off of the top routed by the flow of commit c92d7be fails on one M3 spacing miss left by the router and holds the clock slew of seven registers open (74.0 ps at TT against 60 ps); the tree stage now splits the two clock nets concerned, and the top has not been routed again since.
-The plan's split of the clock insertion between the levels and the flat timing of the stream inputs' hold against the flat netlist's port reference are open as well, and the pair's drc finds 5,501 M4.W.3 markers inside an instance, which the top's own drc windows missed.
+The plan's split of the clock insertion between the levels is open as well, and the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers, all on those pins).
 The README lists each open item with its figure and cause.

@@ -188,4 +188,23 @@ From this layout ``make handoff`` built every view and ``make handoff-check`` pa
 Not run
 -------
 
-``make pair-drc`` ran for 1 h 10 min before the deck started on 386 windows at 8 workers and took 2 h 29 min in all: SIGNOFF FAIL on drc: 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum), the first at (912.65, 142.99) um, which is (380.37, 142.99) um inside the east instance, in its top strip and not at the seam; the top's own drc passed because its 195 drawn windows missed them, so the macro itself breaks M4.W.3 there, cause not yet found; those windows are the fifth of the pair's 10 um windows that sign-off draws on a die of this size, so it checks the seam only where a drawn window falls on it; ``make signoff`` from a clean checkout and ``signoff run --release`` have not run on this layout.
+``make pair-drc`` ran for 1 h 10 min before the deck started on 386 windows at 8 workers and took 2 h 29 min in all: SIGNOFF FAIL on drc: 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum), the first at (912.65, 142.99) um, which is (380.37, 142.99) um inside the east instance, in its top strip and not at the seam; the top's own drc passed because its 195 drawn windows missed them, so the macro itself breaks M4.W.3 there; those windows are the fifth of the pair's 10 um windows that sign-off draws on a die of this size, so it checks the seam only where a drawn window falls on it; ``make signoff`` from a clean checkout and ``signoff run --release`` have not run on this layout.
+
+Cause of the pair's markers
+---------------------------
+
+The markers were read back from the pair's ``drc/violations.txt`` after that run.
+They cluster at the capture SRAMs of both instances (x of 0 to 20, 70 to 80, 130 to 150 and 200 to 210 um and so on, y of 130 to 177 um), and the first, at (380.37, 142.99) um in the east instance, is 0.89 um inside SRAM 5 on the VSS pin row that starts 8.448 um above its origin.
+Each marker is an edge 96 nm long: the height of the SRAM's M4 supply pins in its LEF, on which the macro grid's vias land with M4 shapes of the same height.
+The SRAMs have no layout in the kit, so the top's GDS holds them as empty cells; the top's sign-off draws them as their LEF pins and leaves markers among those pins to the abstract, and in the pair, where the SRAMs are inside the macro's GDS and not masters of the pair's database, the same shapes are judged.
+``make pair-abstract`` (``scripts/pair_abstract_markers.py``) places the SRAMs' LEF pins of both instances and requires every marker of each failed rule to lie on one of them on the rule's layer: it found all 5,501 M4.W.3 markers on SRAM pins, and it fails on the marker list ``tests/cases/pair_drc_marker_off_sram.txt``, whose one marker lies in the tile row.
+That check stands in for the pair's drc on the SRAM pins, under a pending row that starts with 'tool:'.
+
+Flat timing against the hand-off SDCs
+-------------------------------------
+
+``make flat-timing`` now reads the hand-off SDC of each mode and corner instead of the macro's own SDC, whose port reference on the flat netlist is the mean arrival over all 33,531 flip-flops.
+Its first session showed -816.3 ps of setup at ``scan_out[0]`` in ``func`` at SS: the hand-off SDCs had added the mean arrival to the output delays as well as to the input delays, where an output's external capture comes at the mean arrival and the delay must have the arrival taken off.
+``scripts/handoff_sdc.tcl`` now subtracts it for outputs (``s_axis_tready`` at SS: -4.6 ps maximum and -449.6 ps minimum instead of 894.6 and 449.6).
+On this layout, flat timing against the corrected files passes in both modes at SS and FF: ``func`` setup +17.4 ps at SS and hold +4.9 ps at FF (it was -15.4 ps against the flat netlist's own mean), ``shift`` setup +548.1 ps at SS and hold +4.9 ps at FF, and between the levels setup +198.3 ps at SS and hold +17.8 ps at FF.
+
