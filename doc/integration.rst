@@ -203,7 +203,7 @@ The port budgets are input and output delays on the clock of each port, taken fr
 The macro's SDC counts each delay from the mean arrival of the clock at the macro's registers, not from the clock pin.
 The time left inside the macro is the period less the setup uncertainty and the external delay (468 ps on each side of the sync bus, for example).
 Every port budget has a minimum of 0 ps, and the macro checks hold against a signal that changes at the mean clock arrival.
-The mean arrivals that sign-off measured on the top routed by the flow of commit c92d7be, over the top's own registers, are the references of the hand-off SDCs, which add them to each input delay and take them off each output delay, so that each delay counts from the clock pin (the external register that captures an output is clocked at the mean arrival):
+The mean arrivals that sign-off measured on the top routed by the flow of commit cefb950, over the top's own registers, are the references of the hand-off SDCs, which add them to each input delay and take them off each output delay, so that each delay counts from the clock pin (the external register that captures an output is clocked at the mean arrival):
 
 .. list-table:: Mean clock arrival at the macro's registers, both modes (ps)
    :header-rows: 1
@@ -214,13 +214,16 @@ The mean arrivals that sign-off measured on the top routed by the flow of commit
      - TT
      - FF
    * - ``clk_core``
-     - 449.6
-     - 353.0
-     - 297.6
+     - 454.2
+     - 357.0
+     - 301.3
    * - ``clk_fabric``
-     - 79.6
-     - 57.9
+     - 79.8
+     - 58.0
      - 45.8
+
+Sign-off of the macro takes the reference as the register nearest the mean and times that register's own clock path with the 5% on-chip variation, so in its hold analysis at FF the reference of ``clk_core`` comes at the register's early arrival, 279.3 ps, 22 ps before the mean.
+The hand-off SDCs take the mean as a fixed number; an external launch register clocked earlier than the mean at the macro's pins leaves the stream inputs less hold margin than these files show.
 
 The functional mode gives these delays, in ps.
 
@@ -473,15 +476,15 @@ It counts from the bumps, and any drop in the package and bumps comes on top of 
    * - Item
      - Figure
    * - macro power, sustained workload
-     - 79.1 mW at TT in sign-off's power check of the top routed by the flow of commit c92d7be, with each tile at its own run's 2.985 mW and each SRAM at 4 mW (an estimate)
+     - 79.1 mW at TT in sign-off's power check of the top routed by the flow of commit cefb950, with each tile at its own run's 2.985 mW and each SRAM at 4 mW (an estimate)
    * - static drop, top level, west instance, VDD and VSS
-     - 1.882% and 1.449% (top sign-off, c92d7be, an estimate)
+     - 1.881% and 1.449% (top sign-off, cefb950, an estimate)
    * - static drop, top level, east instance, VDD and VSS
-     - 1.986% at SRAM 7 and 1.027% (``make ir-east``, sign-off's ir check with the east instance's bumps, c92d7be, an estimate)
+     - 1.986% at SRAM 7 and 1.027% (``make ir-east``, sign-off's ir check with the east instance's bumps, on the top of commit c92d7be, whose grid and SRAMs are those of cefb950; not rerun; an estimate)
    * - static drop, tile, VDD and VSS
      - 0.201% and 0.189% (tile sign-off, commit 7d45eaa)
    * - static drop, both levels, VDD and VSS
-     - 2.083% and 1.638% for the west instance (``make ir-total``, c92d7be), 2.187% and 1.216% for the east instance with the tile's figures added, estimates
+     - 2.082% and 1.638% for the west instance (``make ir-total``, cefb950), 2.187% and 1.216% for the east instance with the tile's figures added (c92d7be), estimates
 
 The top strip, north of y = 130.68 um, lies beyond the last row of ``VDD`` bumps and draws its current from the south.
 The power and drop figures rest on the typical-only view of the SRAMs and are estimates.
@@ -516,7 +519,7 @@ A later edge at the east instance's ``core_clk`` adds to the setup slack of that
 The chip must keep the arrival of the edge at the east instance's ``core_clk`` pin, against that at the west instance's, inside the window below at each corner, including the skew and on-chip variation of the chip's clock distribution.
 The window is found by timing the pair with the late and early Liberty models of the macro, the functional clock and uncertainties and 5% on-chip variation.
 
-``make pair-timing`` gives the window at SS, TT and FF; on the models of the top routed by the flow of commit c92d7be it reads, with both clock pins on the same edge:
+``make pair-timing`` gives the window at SS, TT and FF; on the models of the top routed by the flow of commit cefb950 it reads, with both clock pins on the same edge:
 
 .. list-table::
    :header-rows: 1
@@ -527,19 +530,19 @@ The window is found by timing the pair with the late and early Liberty models of
      - Hold slack at zero skew (ps)
      - Window for the east ``core_clk`` (ps)
    * - SS
-     - 533.5 (``sync_in[23]``)
-     - 540.3 (``sync_in[8]``)
-     - 533.5 before to 540.3 after
+     - 528.5 (``sync_in[23]``)
+     - 526.8 (``sync_in[14]``)
+     - 528.5 before to 526.8 after
    * - TT
-     - 680.7 (``sync_in[23]``)
-     - 405.6 (``sync_in[8]``)
-     - 680.7 before to 405.6 after
+     - 681.4 (``sync_in[23]``)
+     - 399.4 (``sync_in[14]``)
+     - 681.4 before to 399.4 after
    * - FF
-     - 771.7 (``sync_in[23]``)
-     - 334.6 (``sync_in[2]``)
-     - 771.7 before to 334.6 after
+     - 771.9 (``sync_in[23]``)
+     - 330.1 (``sync_in[14]``)
+     - 771.9 before to 330.1 after
 
-Over all three corners the east instance's ``core_clk`` may therefore see the edge from 533.5 ps before to 334.6 ps after the west instance's.
+Over all three corners the east instance's ``core_clk`` may therefore see the edge from 528.5 ps before to 330.1 ps after the west instance's.
 The same timing with the east pin 1,000 ps late reads negative hold slack, and ``make pair-timing`` fails unless it does.
 
 Hand-off views
@@ -579,7 +582,7 @@ The chip's timing must read the late model for maximum and the early model for m
 The models were written without the driving cell and load of the macro's SDC, and the drivers and loads of the chip apply.
 Each model must agree with the port timing of the routed macro within 10 ps at its corner.
 
-On the top routed by the flow of commit c92d7be the models agreed within 0.33 ps at SS, TT and FF, and the tile's views within 0.29 ps (``make liberty-check``).
+On the top routed by the flow of commit cefb950 the models agreed within 0.34 ps at SS and 0.33 ps at TT and FF, and the tile's views within 0.29 ps (``make liberty-check``).
 
 The platform has one set of extraction rules, so SS, TT and FF of each level share one extraction, and the three SPEF files of a level differ only in name.
 The LEF carries no antenna values, and the antenna check of the chip sees no gate or diffusion area at the macro pins.
@@ -590,6 +593,6 @@ Open items
 ----------
 
 The macro is not signed off.
-Sign-off of the top routed by the flow of commit c92d7be fails on one M3 spacing miss left by the router and holds the clock slew of seven registers open (74.0 ps at TT against 60 ps); the tree stage now splits the two clock nets concerned, and the top has not been routed again since.
+Sign-off of the top routed by the flow of commit cefb950 passes every check but slack, which misses hold at FF by 4.1 ps on 39 of the ``s_axis_tdata`` inputs into the stream feeder's registers; with the chip's external launch at the mean clock arrival, as the hand-off SDCs state it, the same paths have +5.1 ps.
 The plan's split of the clock insertion between the levels is open as well, and the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers, all on those pins).
 The README lists each open item with its figure and cause.

@@ -129,3 +129,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 1 (router); sign-off's drc passes
      - 94,565 die, 73.7% utilization with tiles and SRAMs
+   * - top_fifth_route
+     - cefb950
+     - top
+     - tree stage with the clock leaf split, detailed route (0 violations, 1 h 25 min), ECO stage (154 hold buffers, full reroute to 0 violations in 1 h 51 min), fill, GDS and whole sign-off: SIGNOFF FAIL, 28 checks passed, slack failed on hold (39 stream inputs at FF)
+     - +56.4 (sign-off, ``func`` and ``shift`` at SS, TT, FF)
+     - 0
+     - -4.1 (sign-off, FF, 39 endpoints, TNS -33.4)
+     - 0
+     - 0 (router); sign-off's drc passes
+     - 94,565 die, 73.7% utilization with tiles and SRAMs

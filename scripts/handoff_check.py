@@ -346,10 +346,11 @@ def check(views, pins_path, report):
     report.item("spef", problems, "SS, TT and FF identical at each level")
 
     # SDC of each mode at each corner: every port delay of the macro's own SDC, counted from the clock pin by one
-    # mean arrival of its clock, and nothing left that needs the sign-off helper
+    # mean arrival of its clock (added to input delays, taken off output delays), and nothing left that needs the
+    # sign-off helper
     problems = []
     source_delay = re.compile(r"^(set_(?:input|output)_delay) \{\*\}\$(\w+) (-max|-min) ([0-9.]+) (.+)$")
-    written_delay = re.compile(r"^(set_(?:input|output)_delay) -clock (\w+) (-max|-min) ([0-9.]+) (.+)$")
+    written_delay = re.compile(r"^(set_(?:input|output)_delay) -clock (\w+) (-max|-min) (-?[0-9.]+) (.+)$")
     means = {}
     for mode in ("func", "shift"):
         source = [line.strip() for line in (ROOT / f"constraints/txdfe_{mode}.sdc").open()]
@@ -376,7 +377,10 @@ def check(views, pins_path, report):
                 if (old.group(1), old.group(3), old.group(5)) != (new.group(1), new.group(3), new.group(5)):
                     problems.append(f"{path.name}: {new.group(0)} does not follow {old.group(0)}")
                     continue
-                shift = round(float(new.group(4)) - float(old.group(4)), 1)
+                # an input's external launch comes the mean arrival after the clock pin's edge, so its delay grows
+                # by that arrival; an output's external capture comes that much later too, so its delay shrinks by it
+                sign = 1 if new.group(1) == "set_input_delay" else -1
+                shift = round(sign * (float(new.group(4)) - float(old.group(4))), 1)
                 means.setdefault((mode, corner, new.group(2)), set()).add(shift)
     for (mode, corner, clock), shifts in sorted(means.items()):
         if len(shifts) != 1 or min(shifts) <= 0:

@@ -10,38 +10,37 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 ![The macro routed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
 **Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, and again at 7d45eaa, whose tile inputs are those of the current flow).
-The top is routed to GDS with its designed clock trunk and trees, the closure fixes of the plan and an ECO stage on the extracted wires; the figures below come from the layout that the flow of commit c92d7be built (`runs/top_fourth_route.rst`).
-Its whole sign-off gives SIGNOFF FAIL with 27 checks passed, drc, lvs, slack, electrical and ir among them (setup +17.4 ps, hold +1.8 ps, `func` and `shift` at SS, TT and FF; static drop 1.88%):
-routing fails on one M3 spacing miss that the ECO stage's detailed route left between VSS and one signal net, and clocks stay open at 74.0 ps of clock slew at TT on 7 of 2,685 clock pins (`signoff/pending`).
-The project's own checks pass for clock insertion and skew against the specification's limits, Liberty agreement, IR drop of both levels, utilization, channels, SLVT share, scan shift and the reset simulation; the plan's split of the insertion between the levels and the flat hold of the stream inputs are open (`signoff/pending`).
-The tree stage now also splits the two clock leaf nets that carry the slew misses (`flow/txdfe/clock_split.tcl`, tried at the tree stage only); no routed figure of it exists, and `make top-gds` at HEAD builds the top again from its tree stage (about 4 h 20 min: detailed route 1 h 51 min, ECO stage 2 h 25 min).
+The top is routed to GDS with its designed clock trunk and trees, the closure fixes of the plan, the clock leaf split of the tree stage and an ECO stage on the extracted wires; the figures below come from the layout that the flow of commit cefb950 built (`runs/top_fifth_route.rst`), unless a row names another.
+Its whole sign-off gives SIGNOFF FAIL with 28 checks passed, drc, lvs, routing, clocks, electrical and ir among them (setup +56.4 ps in `func` and `shift` at SS, TT and FF; clock slew 40.8 ps at TT; static drop 1.88%):
+slack fails on hold at FF, -4.1 ps on 39 of 6,567 endpoints, all from `s_axis_tdata` inputs into the stream feeder's `beat_data` registers, against sign-off's port reference (a capture-tree register whose early arrival at FF is 279.3 ps, 22 ps before the mean); the ECO stage's own session had read these paths above its 15 ps margin (`signoff/pending`).
+The project's own checks pass for flat timing (against the hand-off SDCs), clock insertion and skew against the specification's limits, Liberty agreement, IR drop of both levels, utilization, channels, SLVT share and scan shift; the plan's split of the insertion between the levels stays open (`signoff/pending`).
 `make signoff` has not run from a clean checkout on this layout; its last clean-checkout run was on the layout of commit 294e144 (4 h 18 min 24 s, `runs/top_third_route.rst`).
 The RTL is frozen at commit 5d676b7 (see RTL freeze in `doc/plan.rst`).
-Each row below names the run and commit of its figure; "c92d7be" is the top built by the flow of that commit from the tile of 7d45eaa.
+Each row below names the run and commit of its figure; "cefb950" is the top built by the flow of that commit from the tile of 7d45eaa, and "c92d7be" the one before it (`runs/top_fourth_route.rst`).
 
 ## Targets and results
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | setup slack +155.1 ps, TNS 0, routed and extracted (sign-off) | tile sign-off, a29dcc9 and 7d45eaa |
-| core clock, top | 1.111 ns | setup +17.4 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off, c92d7be |
-| hold at FF | 8 ps uncertainty | tile +10.9 ps; top +1.8 ps (sign-off, from `s_axis_tdata[73]` into `u_feeder.beat_data[73]`) | 7d45eaa, c92d7be |
-| flat timing across both levels | setup and hold met | `func`: setup +17.4 ps at SS, hold -15.4 ps at FF (fails, see open items); `shift`: setup +518.3 ps at SS, hold -19.5 ps at FF (fails); between the levels setup +186.3 ps, hold +17.8 ps | `make flat-timing`, c92d7be |
-| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | met at both levels (sign-off slack, every port constrained) | 7d45eaa, c92d7be |
-| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 521.3 ps at SS over both levels, 359.5 ps at FF; tile trees 210.0 ps at SS; the top's flip-flops miss the plan's 300 ps for the trunk and top trees | `make clock-insertion`, c92d7be |
-| core clock skew | 100 ps (50 ps inside a level) | 92.9 ps at SS and 80.6 ps at FF over both levels; inside the tile 41.3 ps, inside the top 78.1 ps at SS (misses the plan's 50 ps), between the levels' means 22.8 ps | `make clock-insertion`, c92d7be |
-| clock slew at TT | 60 ps (sign-off) | 74.0 ps on 7 of 2,685 clock pins (fails, open) | top sign-off, c92d7be |
+| core clock, top | 1.111 ns | setup +56.4 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off, cefb950 |
+| hold at FF | 8 ps uncertainty | tile +10.9 ps; top -4.1 ps on 39 endpoints (sign-off, from `s_axis_tdata[163]` into `u_feeder.beat_data[163]`; fails, open) | 7d45eaa, cefb950 |
+| flat timing across both levels | setup and hold met | against the hand-off SDCs: `func` setup +56.4 ps at SS, hold +5.1 ps at FF; `shift` setup +549.1 ps, hold +5.1 ps; between the levels setup +192.3 ps, hold +13.0 ps | `make flat-timing`, cefb950 |
+| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | every port constrained; setup met at both levels; input hold of 39 stream inputs misses by up to 4.1 ps at FF | 7d45eaa, cefb950 |
+| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 519.9 ps at SS over both levels, 357.9 ps at FF; tile trees 210.1 ps at SS; the top's flip-flops miss the plan's 300 ps for the trunk and top trees | `make clock-insertion`, cefb950 |
+| core clock skew | 100 ps (50 ps inside a level) | 92.1 ps at SS and 79.5 ps at FF over both levels; inside the tile 41.3 ps, inside the top 77.3 ps at SS (misses the plan's 50 ps), between the levels' means 27.2 ps | `make clock-insertion`, cefb950 |
+| clock slew at TT | 60 ps (sign-off) | 40.8 ps, no pin of 2,685 over (74.0 ps on 7 pins before the leaf split, c92d7be) | top sign-off, cefb950 |
 | tile utilization | 58% | 57.3% routed | `make level-figures`, 7d45eaa |
-| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, c92d7be |
-| SLVT share | 35% of cells | tile 13.0%, top 11.4% routed | `make level-figures`, 7d45eaa and c92d7be |
-| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.201% on VDD, 0.189% on VSS; top 1.882% and 1.449% (west instance), 1.986% and 1.027% (east instance under the same bump grid); both levels 2.083% and 1.638% (estimates) | tile and top sign-off, `make ir-total`, `make ir-east`, c92d7be |
+| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, cefb950 |
+| SLVT share | 35% of cells | tile 13.0%, top 11.3% routed | `make level-figures`, 7d45eaa and cefb950 |
+| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.201% on VDD, 0.189% on VSS; top 1.881% and 1.449% (west instance; cefb950); east instance under the same bump grid 1.986% and 1.027% (c92d7be, not rerun); both levels 2.082% and 1.638% (estimates) | tile and top sign-off, `make ir-total` (cefb950), `make ir-east` (c92d7be) |
 | stream beat to DAC code | 16 cycles, equal in all chains | 14 cycles, equal in all chains | bench `test=workload`, every run since 5d676b7 |
 | throughput | 8 complex samples per cycle | 8 | bench `test=workload`, every run since 5d676b7 |
-| Liberty models within 10 ps of the routed level | 10 ps | late and early model of each level: tile 0.29, 0.28 and 0.29 ps, macro 0.33, 0.33 and 0.33 ps at SS, TT and FF | `make liberty-check`, c92d7be |
-| scan shift through every chain | all chains | tile 2 of 2, top 17 of 17 on the routed netlist with the tile inlined (2,095 or 2,096 flip-flops a core chain, 79 in the fabric chain) | `make scan-sim-tile`, `make scan-sim-top`, c92d7be |
+| Liberty models within 10 ps of the routed level | 10 ps | late and early model of each level: tile 0.29, 0.28 and 0.29 ps, macro 0.34, 0.33 and 0.33 ps at SS, TT and FF | `make liberty-check`, cefb950 |
+| scan shift through every chain | all chains | tile 2 of 2 (7d45eaa), top 17 of 17 on the routed netlist with the tile inlined (2,095 or 2,096 flip-flops a core chain, 79 in the fabric chain) | `make scan-sim-tile`, `make scan-sim-top`, cefb950 |
 | no control output unknown after reset | four-state | passes (416 core edges, 2,897 output checks) | `make reset-sim`, every CI run and c92d7be |
-| cells | about 220,000 placed (tile 26,000, top 12,000 in the plan) | 246,507 placed: 8 tiles of 28,601 (25,182 synthesized) and the top's own 17,699 (8,148 synthesized, with taps, clock tree, repair and ECO buffers); `TAPS` = 3 because three taps come nearest the plan's 26,000 cells a tile (18,410 at `TAPS` = 2) | tile and top sign-off, 7d45eaa and c92d7be |
-| `make signoff` from a clean checkout | runs in one go | 4 h 18 min 24 s (15,504 s) on the layout of 294e144; not yet run on the layout of c92d7be | `runs/top_third_route.rst` |
+| cells | about 220,000 placed (tile 26,000, top 12,000 in the plan) | 246,663 placed: 8 tiles of 28,601 (25,182 synthesized) and the top's own 17,855 (8,148 synthesized, with taps, clock tree, repair and ECO buffers); `TAPS` = 3 because three taps come nearest the plan's 26,000 cells a tile (18,410 at `TAPS` = 2) | tile and top sign-off, 7d45eaa and cefb950 |
+| `make signoff` from a clean checkout | runs in one go | 4 h 18 min 24 s (15,504 s) on the layout of 294e144; not yet run on the layouts of c92d7be and cefb950 | `runs/top_third_route.rst` |
 
 Figures that rest on the SRAMs' typical-only view (the top's timing, power and drop) are estimates.
 
@@ -52,20 +51,19 @@ Closed:
 - RTL of both levels at full size, `TAPS` = 3, frozen at commit 5d676b7;
 - constraints per level and mode, and the early sign-off of both placed levels;
 - the tile's sign-off (SIGNOFF PASS) and its hand-off views, written one corner a session from an SDC without driving cell and load;
-- the top's signal slew across the tile row (no pin over 320 ps since M3 and M5 are closed in the channels) and its static drop (1.88% against 2%, both levels 2.08%), which were open on the layout of 294e144;
+- on the top: signal slew across the tile row, static drop (1.88% against 2%, both levels 2.08%), the router's rule check (0 violations; one M3 spacing miss on the layout of c92d7be), and clock slew (40.8 ps at TT after the tree stage's leaf split, from 74.0 ps on 7 pins);
 - clock insertion and skew against the specification's 600 ps and 100 ps at SS and FF;
+- flat timing of both levels, now against the hand-off SDCs, whose output delays had the mean clock arrival added where it must be taken off (fixed in `scripts/handoff_sdc.tcl`; `runs/top_fourth_route.rst`);
 - the four-state reset simulation, the scan shift through every chain of both levels, and the Liberty agreement of both levels at SS, TT and FF.
 
-Open, on the layout of commit c92d7be (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
-- routing: one M3 spacing miss between VSS and `net4053` (a capture-tree fanout net, x = 304.5 um, y = 135.6 um) that the ECO stage's reroute left after 64 passes; three reroutes of that net on the routed database stopped with DRT-1231 (no access point) on an unrelated scan-enable pin, with pin access computed again, without it and with the stored access points only, so the miss is to be removed by the ECO stage's next full reroute;
-- clock slew: 74.0 ps at TT against 60 ps on 7 pins of two leaf nets that span 66 um (`clknet_leaf_9_clock_north_10`, `clknet_2_0_0_clock_south_tap_1`); the tree stage now splits both (at the tree stage: setup +80.3 ps against +82.2 ps, the same 2,768 hold buffers), not yet routed; in the ECO stage, on extracted wires, the same split took the parent nets' parasitics away and hold repair stopped at its buffer limit (RSZ-0060 after 1,907 buffers);
-- the plan's split of the clock budget: the top's flip-flops reach 521.3 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops (428.4 to 477.2 ps), and the top's own skew is 78.1 ps at SS against 50 ps;
-- flat timing: input hold of the stream registers reads -15.4 ps at FF in the flat session, whose port reference is the mean clock arrival over all 33,531 flip-flops, where sign-off's mean over the top's own registers gives +1.8 ps; the hand-off SDCs state sign-off's mean;
-- design rules: the pair's drc finds 5,501 M4.W.3 markers (an M4 vertical width that is an even multiple of the minimum) inside the east instance's top strip, first at (380.37, 142.99) um, in windows that the top's own drc did not draw; cause not yet found;
+Open, on the layout of commit cefb950 unless named (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
+- hold at FF into the stream feeder: -4.1 ps on 39 endpoints from `s_axis_tdata` into `u_feeder.beat_data`. Sign-off's port reference at FF is the capture-tree register nearest the mean, whose early arrival (279.3 ps) lies 22 ps before the mean of 301.3 ps. The ECO stage's session, with both corners loaded, read these paths above its 15 ps margin, and the flat check against the hand-off SDCs (mean taken as a number) reads +5.1 ps. The fix is a scripted ECO stage on the routed database that buffers those inputs against sign-off's own reference. It has not run: an incremental detailed route on the routed top has so far stopped with DRT-1231;
+- the plan's split of the clock budget: the top's flip-flops reach 519.9 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops (427.8 to 477.5 ps), and the top's own skew is 77.3 ps at SS against 50 ps;
+- the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract: 5,501 M4.W.3 markers on the views of c92d7be, all on the SRAMs' 96 nm M4 supply pins (`make pair-abstract`, which fails on a marker anywhere else); a pending row that starts with 'tool:';
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
 - the reset synchronizers' stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear).
 
-Hand-off, from the layout of c92d7be: `make handoff` builds every view and `make handoff-check` passes; the Liberty models agree within 0.33 ps at SS, TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 533.5 ps before to 334.6 ps after the west one's; `make ir-east` gives the east instance 1.986% and 1.027%; `make pair-drc` gives SIGNOFF FAIL on drc: 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum), the first at (912.65, 142.99) um, which is (380.37, 142.99) um inside the east instance, in its top strip and not at the seam; the top's own drc passed because its 195 drawn windows missed them, so the macro itself breaks M4.W.3 there, cause not yet found (2 h 29 min). Release 1.0 has not been made: the macro is not signed off, and `make signoff` from a clean checkout and `signoff run --release` have not run on this layout.
+Hand-off, from the layout of cefb950: `make handoff` builds every view and `make handoff-check` passes (its SDC item now requires the mean arrival added to input delays and taken off output delays); the Liberty models agree within 0.34 ps at SS and 0.33 ps at TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 528.5 ps before to 330.1 ps after the west one's. From the views of c92d7be (not rerun on cefb950): `make ir-east` gives the east instance 1.986% and 1.027%; `make pair-drc` (2 h 47 min at 6 workers) leaves drc open under the 'tool:' row, with all 5,501 M4.W.3 markers on the SRAMs' pins (`make pair-abstract`). Release 1.0 has not been made: the macro is not signed off, and `make signoff` from a clean checkout and `signoff run --release` have not run on this layout.
 
 ## Using the repository
 
@@ -77,7 +75,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it lies.
 - `make tile` builds the tile through timing repair and checks it, `make tile-signoff` takes it to GDS and runs its sign-off, and `make -k own-checks` runs the project's own checks. Each stage runs again only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs the sign-off command at each level and then the project's own checks (flat timing, clock insertion and skew, Liberty agreement, IR drop of both levels, utilization, channels and SLVT share, scan shift of both levels, reset simulation), and writes its wall time to `build/signoff_time.txt`; it took 4 h 18 min in a clean checkout on this machine's 15 cores, and exits with status 1 while an own check fails.
   It then builds and checks the hand-off views (`make handoff handoff-check`) and times the sync bus of two abutted macros (`make pair-timing`).
-- `make pair` and `make pair-drc` build two abutted macros from the hand-off GDS and LEF and run sign-off's drc on them; `make ir-east` runs sign-off's drop analysis with the bumps over the east instance; `make clock-path` tabulates the latest clock paths of both levels at SS.
+- `make pair` and `make pair-drc` build two abutted macros from the hand-off GDS and LEF and run sign-off's drc on them, and `make pair-abstract` checks that every marker of a failed rule lies on the capture SRAMs' abstract pins; `make handoff-sdc` writes the hand-off SDCs alone, which `make flat-timing` reads; `make ir-east` runs sign-off's drop analysis with the bumps over the east instance; `make clock-path` tabulates the latest clock paths of both levels at SS.
 - `build/` holds every result. Make it a link to a folder under `/var/cache` before the first run.
 
 | Folder | Contents |
