@@ -480,11 +480,11 @@ It counts from the bumps, and any drop in the package and bumps comes on top of 
    * - static drop, top level, west instance, VDD and VSS
      - 1.881% and 1.449% (top sign-off, cefb950, an estimate)
    * - static drop, top level, east instance, VDD and VSS
-     - 1.986% at SRAM 7 and 1.027% (``make ir-east``, sign-off's ir check with the east instance's bumps, on the top of commit c92d7be, whose grid and SRAMs are those of cefb950; not rerun; an estimate)
+     - 1.986% at SRAM 7 and 1.127% (``make ir-east``, sign-off's ir check with the east instance's bumps, cefb950, an estimate)
    * - static drop, tile, VDD and VSS
      - 0.201% and 0.189% (tile sign-off, commit 7d45eaa)
    * - static drop, both levels, VDD and VSS
-     - 2.082% and 1.638% for the west instance (``make ir-total``, cefb950), 2.187% and 1.216% for the east instance with the tile's figures added (c92d7be), estimates
+     - 2.082% and 1.638% for the west instance (``make ir-total``, cefb950), 2.187% and 1.316% for the east instance with the tile's figures added (cefb950), estimates
 
 The top strip, north of y = 130.68 um, lies beyond the last row of ``VDD`` bumps and draws its current from the south.
 The power and drop figures rest on the typical-only view of the SRAMs and are estimates.

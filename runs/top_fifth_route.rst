@@ -77,6 +77,16 @@ Sign-off's reference is the register nearest the mean clock arrival; in the hold
 The ECO stage repaired hold to a 15 ps margin in one session with the slow and fast corners loaded, and on its closing extraction the five worst ``clk_core`` hold paths (+5.1 ps at ``u_capture_memory.select[7]`` to +7.4 ps) hold no input path, so it read the stream inputs above +7.4 ps; the flat timing against the hand-off SDCs, which take the mean as a number, reads +5.1 ps on the worst hold path.
 The miss is thus in the reference that the ECO stage times inputs against, and is to be mended by a scripted ECO stage on the routed database that times hold at FF alone against the macro's own SDC and buffers the inputs that miss; that stage has not run, and an incremental detailed route on the routed top has so far stopped with DRT-1231.
 
+Where the ECO stage and sign-off part
+-------------------------------------
+
+A session of OpenSTA on sign-off's netlist and FF SPEF with the macro's SDC, the fast corner alone and the tile's FF view, reads the same miss: -4.4 ps to ``u_feeder.beat_data[163]``, with ``u_capture_tree.g_pair[2].node[37]`` as the port reference.
+The same OpenSTA session on the ECO stage's own closing SPEF reads -4.4 ps too, so the extraction is not the cause.
+A trial of an ECO stage for hold at FF alone (an OpenROAD session on the ECO stage's database with the fast corner only and the macro's SDC) read its worst hold at +5.1 ps and found no stream input among the 17 endpoints under 10 ps.
+The OpenROAD sessions of the flow thus time these inputs at least 9.5 ps more kindly than OpenSTA does on the same netlist, parasitics and SDC; one difference between the two is that the sign-off helper that the SDC sources leaves block masters (the tiles and the SRAMs) out of the mean clock arrival only where an OpenROAD database is loaded, and the two sessions chose different reference registers; whether that accounts for the gap has not been measured.
+The cause has not been settled.
+The trial went on to legalize its 18 buffers and route only the nets that they split, with every other wire kept: that incremental detailed route grew to 388,029 violations halfway through its first pass (11 min) and was stopped, as on the first routed top, so the trial stage was not added to the flow, and a hold fix on this database needs the ECO stage's full reroute.
+
 Own checks on this layout
 -------------------------
 
@@ -101,3 +111,8 @@ scan shift of the top           17 of 17 chains                        17 of 17 
 ==============================  =====================================  =====================================
 
 The tile's figures (utilization 57.3%, SLVT 13.0%) are those of its unchanged layout.
+
+``make clock-path`` on this layout gives the same latest paths as on the fourth route: the latest tile flip-flop at 477.5 ps behind ``clock_south_01`` (249.0 ps at SS at the tile's first buffer), and the latest top flip-flop, ``u_capture_memory.select[3]`` at 519.9 ps, behind ``clock_north_branch`` (383.2 um, 163.4 ps of slew at SS) and the balancing delay ``clock_north_01_delay_34``.
+
+Hand-off and pair on this layout: ``make handoff`` and ``make handoff-check`` pass (the check's SDC item was changed with the hand-off SDCs' output delays), and ``make pair-timing`` passes at SS, TT and FF with a window for the east ``core_clk`` from 528.5 ps before to 330.1 ps after the west one's.
+``make ir-east`` on this layout: 1.986% on VDD at SRAM 7 and 1.127% on VSS at ``clock_sram_5`` (sign-off's ir check with the bumps over the east instance, an estimate).
