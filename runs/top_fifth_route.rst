@@ -75,7 +75,7 @@ Every failing hold endpoint is a ``u_feeder.beat_data`` register fed from its ``
 
 Sign-off's reference is the register nearest the mean clock arrival; in the hold analysis at FF its clock path carries the early derate, so the input changes at 279.3 ps where the mean is 301.3 ps.
 The ECO stage repaired hold to a 15 ps margin in one session with the slow and fast corners loaded, and on its closing extraction the five worst ``clk_core`` hold paths (+5.1 ps at ``u_capture_memory.select[7]`` to +7.4 ps) hold no input path, so it read the stream inputs above +7.4 ps; the flat timing against the hand-off SDCs, which take the mean as a number, reads +5.1 ps on the worst hold path.
-The miss is thus in the reference that the ECO stage times inputs against, and is to be mended by a scripted ECO stage on the routed database that times hold at FF alone against the macro's own SDC and buffers the inputs that miss; that stage has not run, and an incremental detailed route on the routed top has so far stopped with DRT-1231.
+The miss is thus in the reference that the ECO stage times inputs against (see below).
 
 Where the ECO stage and sign-off part
 -------------------------------------
@@ -83,8 +83,10 @@ Where the ECO stage and sign-off part
 A session of OpenSTA on sign-off's netlist and FF SPEF with the macro's SDC, the fast corner alone and the tile's FF view, reads the same miss: -4.4 ps to ``u_feeder.beat_data[163]``, with ``u_capture_tree.g_pair[2].node[37]`` as the port reference.
 The same OpenSTA session on the ECO stage's own closing SPEF reads -4.4 ps too, so the extraction is not the cause.
 A trial of an ECO stage for hold at FF alone (an OpenROAD session on the ECO stage's database with the fast corner only and the macro's SDC) read its worst hold at +5.1 ps and found no stream input among the 17 endpoints under 10 ps.
-The OpenROAD sessions of the flow thus time these inputs at least 9.5 ps more kindly than OpenSTA does on the same netlist, parasitics and SDC; one difference between the two is that the sign-off helper that the SDC sources leaves block masters (the tiles and the SRAMs) out of the mean clock arrival only where an OpenROAD database is loaded, and the two sessions chose different reference registers; whether that accounts for the gap has not been measured.
-The cause has not been settled.
+That trial and the ECO stage read the macro's SDC before loading the extracted wires, and the SDC chooses its port reference, the register nearest the mean clock arrival, when it is read.
+An OpenROAD session on the ECO stage's database with the fast corner alone that reads the SPEF first chooses sign-off's register, ``u_capture_tree.g_pair[3].node[57]``, and reads sign-off's -4.1 ps; with both corners and the SPEF read first it chooses ``u_feeder.g_chain[4].g_entry[2].stored[31]`` (early arrival 275.2 ps) and reads -8.2 ps.
+So the cause is the order of the reads, and ``flow/txdfe/eco.tcl`` now reads the SDC after its first extraction: its opening part, run on this layout's routed database, chose ``u_config_broadcast.cfg_data[14]`` and read -17.2 ps to ``u_feeder.beat_data[163]`` before repair (hold TNS -9,822 ps against -6,864 ps with the old order), so the stage's hold repair now reaches these inputs.
+The stage has not been run to GDS with that order.
 The trial went on to legalize its 18 buffers and route only the nets that they split, with every other wire kept: that incremental detailed route grew to 388,029 violations halfway through its first pass (11 min) and was stopped, as on the first routed top, so the trial stage was not added to the flow, and a hold fix on this database needs the ECO stage's full reroute.
 
 Own checks on this layout

@@ -1,9 +1,6 @@
 read_db $::env(STAGE_INPUT)
 source $::env(TXDFE_ROOT)/flow/txdfe/libraries.tcl
-set ::clock_tree_built 1
-read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_propagated_clock [all_clocks]
 set reports $::env(STAGE_REPORTS)
 set block [ord::get_db_block]
 
@@ -38,6 +35,16 @@ foreach net [$block getNets] {
 
 define_process_corner -ext_model_index 0 X
 extract eco_before
+
+# the SDC is read once the extracted wires are loaded, because its port reference, the register nearest the mean
+# clock arrival, is chosen when it is read: read before the extraction, on estimated wires, it was a register
+# whose arrival on the routed wires lay over 11 ps later than that of sign-off's reference, and the stage repaired
+# the stream inputs' hold to its 15 ps margin where sign-off of the top routed by the flow of commit cefb950 read
+# -4.1 ps at FF on 39 of them; with the SDC read after the SPEF of both corners, a session on that database chose
+# u_feeder.g_chain[4].g_entry[2].stored[31] and read -8.2 ps at FF on the worst of them
+set ::clock_tree_built 1
+read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_func.sdc
+set_propagated_clock [all_clocks]
 sta::redirect_file_begin $reports/eco_before.rpt
 summary "routed wires before the repair"
 sta::redirect_file_end

@@ -12,7 +12,7 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 **Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, and again at 7d45eaa, whose tile inputs are those of the current flow).
 The top is routed to GDS with its designed clock trunk and trees, the closure fixes of the plan, the clock leaf split of the tree stage and an ECO stage on the extracted wires; the figures below come from the layout that the flow of commit cefb950 built (`runs/top_fifth_route.rst`), unless a row names another.
 Its whole sign-off gives SIGNOFF FAIL with 28 checks passed, drc, lvs, routing, clocks, electrical and ir among them (setup +56.4 ps in `func` and `shift` at SS, TT and FF; clock slew 40.8 ps at TT; static drop 1.88%):
-slack fails on hold at FF, -4.1 ps on 39 of 6,567 endpoints, all from `s_axis_tdata` inputs into the stream feeder's `beat_data` registers, against sign-off's port reference (a capture-tree register whose early arrival at FF is 279.3 ps, 22 ps before the mean); the flow's OpenROAD sessions read these paths above +7.4 ps, where OpenSTA on the same files reads -4.4 ps (`signoff/pending`).
+slack fails on hold at FF, -4.1 ps on 39 of 6,567 endpoints, all from `s_axis_tdata` inputs into the stream feeder's `beat_data` registers, against sign-off's port reference (a capture-tree register whose early arrival at FF is 279.3 ps, 22 ps before the mean); the ECO stage had chosen its reference before loading the routed parasitics and read these paths above +7.4 ps, which the flow at HEAD corrects but has not yet run (`signoff/pending`).
 The project's own checks pass for flat timing (against the hand-off SDCs), clock insertion and skew against the specification's limits, Liberty agreement, IR drop of both levels, utilization, channels, SLVT share and scan shift; the plan's split of the insertion between the levels stays open (`signoff/pending`).
 `make signoff` has not run from a clean checkout on this layout; its last clean-checkout run was on the layout of commit 294e144 (4 h 18 min 24 s, `runs/top_third_route.rst`).
 The RTL is frozen at commit 5d676b7 (see RTL freeze in `doc/plan.rst`).
@@ -57,7 +57,7 @@ Closed:
 - the four-state reset simulation, the scan shift through every chain of both levels, and the Liberty agreement of both levels at SS, TT and FF.
 
 Open, on the layout of commit cefb950 unless named (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
-- hold at FF into the stream feeder: -4.1 ps on 39 endpoints from `s_axis_tdata` into `u_feeder.beat_data`. Sign-off's port reference at FF is the capture-tree register nearest the mean, whose early arrival (279.3 ps) lies 22 ps before the mean of 301.3 ps. The flow's OpenROAD sessions read these paths above +7.4 ps, where OpenSTA on the same netlist, SPEF and SDC reads -4.4 ps (cause not settled), and the flat check against the hand-off SDCs (mean taken as a number) reads +5.1 ps. The fix is to repair these inputs against OpenSTA's reading ahead of the ECO stage's full reroute; an incremental detailed route after 18 buffers grew to 388,029 violations in its first pass (`runs/top_fifth_route.rst`);
+- hold at FF into the stream feeder: -4.1 ps on 39 endpoints from `s_axis_tdata` into `u_feeder.beat_data`. Sign-off's port reference at FF is the capture-tree register nearest the mean, whose early arrival (279.3 ps) lies 22 ps before the mean of 301.3 ps. The ECO stage read these paths above +7.4 ps because it read the SDC before its extraction, and the SDC chose its reference register on estimated wires; the flat check against the hand-off SDCs (mean taken as a number) reads +5.1 ps. The ECO stage now reads the SDC after the SPEF (`flow/txdfe/eco.tcl`), and on this layout's routed database it then reads -17.2 ps on `u_feeder.beat_data[163]` before repair, so its hold repair takes these inputs to its 15 ps margin; that stage has not been run to GDS (`make top-gds` at HEAD reruns it, about 2 h, then fill and GDS), and an incremental detailed route after 18 buffers grew to 388,029 violations in its first pass (`runs/top_fifth_route.rst`);
 - the plan's split of the clock budget: the top's flip-flops reach 519.9 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops (427.8 to 477.5 ps), and the top's own skew is 77.3 ps at SS against 50 ps;
 - the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract: 5,501 M4.W.3 markers on the views of c92d7be, all on the SRAMs' 96 nm M4 supply pins (`make pair-abstract`, which fails on a marker anywhere else); a pending row that starts with 'tool:';
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
