@@ -593,6 +593,6 @@ Open items
 ----------
 
 The macro is not signed off.
-Sign-off of the top routed by the flow of commit cefb950 passes every check but slack, which misses hold at FF by 4.1 ps on 39 of the ``s_axis_tdata`` inputs into the stream feeder's registers; with the chip's external launch at the mean clock arrival, as the hand-off SDCs state it, the same paths have +5.1 ps. The flow's ECO stage, which had chosen its port reference before loading the routed wires, now reads these paths as sign-off does, and the top has not been rebuilt with it.
+Sign-off of the top routed by the flow of commit cefb950 and taken through the ECO stage of commit 41b723a passes (SIGNOFF PASS, hold +5.5 ps at FF); the views and figures in this manual come from the same route with the earlier ECO stage (cefb950) and have not been rebuilt from that layout. The project's flat timing of that layout against the hand-off SDCs misses hold at FF by 8.7 ps at the output ``dac_code[60]``, where the external capture register is taken at the mean clock arrival; a chip that captures the DAC outputs with a register clocked at the mean arrival must allow for it until this item is closed.
 The plan's split of the clock insertion between the levels is open as well, and the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers, all on those pins).
 The README lists each open item with its figure and cause.

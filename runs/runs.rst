@@ -139,3 +139,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0 (router); sign-off's drc passes
      - 94,565 die, 73.7% utilization with tiles and SRAMs
+   * - top_fifth_route (ECO stage again)
+     - 41b723a
+     - top
+     - ECO stage with the SDC read after the extraction (153 hold buffers, full reroute to 0 violations in 3 h 3 min), fill, GDS and whole sign-off: SIGNOFF PASS, 29 checks passed
+     - +59.4 (sign-off, ``func`` and ``shift`` at SS, TT, FF)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off's drc passes
+     - 94,565 die, 73.7% utilization with tiles and SRAMs

@@ -118,3 +118,58 @@ The tile's figures (utilization 57.3%, SLVT 13.0%) are those of its unchanged la
 
 Hand-off and pair on this layout: ``make handoff`` and ``make handoff-check`` pass (the check's SDC item was changed with the hand-off SDCs' output delays), and ``make pair-timing`` passes at SS, TT and FF with a window for the east ``core_clk`` from 528.5 ps before to 330.1 ps after the west one's.
 ``make ir-east`` on this layout: 1.986% on VDD at SRAM 7 and 1.127% on VSS at ``clock_sram_5`` (sign-off's ir check with the bumps over the east instance, an estimate).
+
+ECO stage again, with the SDC read after the extraction (flow of commit 41b723a)
+-------------------------------------------------------------------------------
+
+``make top-gds`` at commit f59e82d ran the ECO stage, fill and GDS again on the same routed database (route stage and everything before it unchanged, stamps kept), from 07:16 to 11:40 on this machine's 15 cores, with detailed routing on 8 threads.
+On its first extraction, with the SDC read after the SPEF, the stage read setup +63.9 ps at SS and hold -37.3 ps at FF (TNS -9,822.1 ps; the worst at ``u_capture_memory.select[2]``, with ``u_feeder.beat_data[207]`` among the first five), found 1,558 endpoints under its 15 ps margin, and inserted 153 hold buffers; ``hold_fix`` added none::
+
+       final |       0 |     153 |            0 |    +0.3% |  15.001 |   0.000 | dac_code[6]
+   hold_fix: 0 buffers, 0 endpoints under 15 ps
+
+It legalized 2,637 new or resized cells (at most 7.2 um of displacement) and routed 14,480 signal nets again.
+That detailed route took 3 h 3 min on 8 threads (peak 29.1 GB) and ended with no violation after 49 passes; passes 35 to 46 each left two (one M3 short and one M3 spacing miss), and 47 and 48 one::
+
+   pass       1      2      5     10     20     30     40     48     49
+   count  7,927  1,688    217     72     32      4      2      1      0
+
+The stage took 11,357 s, and on its closing extraction read setup +59.4 ps at SS and hold +5.5 ps at FF.
+
+``signoff run -j 14 signoff/txdfe.toml --record`` on the final database and GDS, with the hold row taken out of ``signoff/pending`` first, took 2,262 s (drc 2,258 s)::
+
+   SIGNOFF PASS txdfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============================  =====================================  =====================================
+Check                           ECO stage of cefb950                   ECO stage of 41b723a
+==============================  =====================================  =====================================
+setup at SS                     +56.4 ps                               +59.4 ps (``u_feeder.g_chain[7].read_data[27]``)
+hold at FF                      -4.1 ps on 39 stream inputs            +5.5 ps (``u_sram/ce_in`` of SRAM 7)
+output hold at FF               not recorded                           +13.3 ps (``dac_code[60]``)
+clock slew at TT (60 ps)        40.8 ps                                46.2 ps, no pin over
+port skew of ``clk_core``       40.6 ps (at most 55.6)                 41.1 ps
+router's rule check             0                                      0
+drc, lvs                        pass                                   pass
+static drop (2%)                1.881% VDD, 1.449% VSS                 1.879% VDD, 1.449% VSS (an estimate)
+power at TT                     79.1 mW                                79.1 mW (an estimate)
+==============================  =====================================  =====================================
+
+``signoff run -j 6 signoff/txdfe_tile.toml --release`` on the unchanged tile, run beside the ECO stage (09:32 to 09:58): SIGNOFF PASS, 28 passed.
+
+Own checks on this layout, from a sign-off run of its parasitics and clocks checks alone (``--only parasitics,clocks``, into its own folder), run beside the whole sign-off:
+
+==============================  =====================================
+Own check                       ECO stage of 41b723a
+==============================  =====================================
+flat timing, ``func``           setup +59.4 ps at SS; hold +17.4 ps at SS, -8.7 ps at FF at the output
+                                ``dac_code[60]`` (TNS -221.2 ps): fails
+flat timing, ``shift``          setup +551.1 ps at SS; hold -8.7 ps at FF, the same path: fails
+flat, between the levels        setup +192.7 ps at SS; hold +12.8 ps at FF
+clock insertion, SS and FF      521.5 ps, 358.8 ps (600 ps): pass
+clock skew, SS and FF           94.3 ps, 81.0 ps (100 ps): pass
+top flip-flops, SS (plan 300)   521.5 ps: misses the plan's split
+skew inside the top (plan 50)   79.9 ps at SS, 81.0 ps at FF: misses the plan's split
+==============================  =====================================
+
+The flat hold miss is at an output: the hand-off SDC for FF places the external capture register at the mean clock arrival of this layout (301.1 ps) with the 8 ps uncertainty, and ``dac_code[60]`` leaves the pin at 300.4 ps from a DAC register clocked early in the south strip; sign-off's own output hold on the same path passes at +13.3 ps, since it references the port register nearest the mean.
+Not run on this layout: ``make liberty-check`` (stopped), ``make ir-total``, ``make level-figures``, ``make scan-sim-top``, ``make handoff``, ``make handoff-check``, ``make pair-timing``, ``make ir-east``, ``make pair-drc``, and ``make signoff`` from a clean checkout; the hand-off SDCs were rewritten from this layout's arrivals by ``make handoff-sdc`` inside ``make flat-timing``.

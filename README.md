@@ -9,31 +9,30 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 
 ![The macro routed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
-**Status: not signed off.** The tile signs off on its own: `signoff run signoff/txdfe_tile.toml` gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, and again at 7d45eaa, whose tile inputs are those of the current flow).
-The top is routed to GDS with its designed clock trunk and trees, the closure fixes of the plan, the clock leaf split of the tree stage and an ECO stage on the extracted wires; the figures below come from the layout that the flow of commit cefb950 built (`runs/top_fifth_route.rst`), unless a row names another.
-Its whole sign-off gives SIGNOFF FAIL with 28 checks passed, drc, lvs, routing, clocks, electrical and ir among them (setup +56.4 ps in `func` and `shift` at SS, TT and FF; clock slew 40.8 ps at TT; static drop 1.88%):
-slack fails on hold at FF, -4.1 ps on 39 of 6,567 endpoints, all from `s_axis_tdata` inputs into the stream feeder's `beat_data` registers, against sign-off's port reference (a capture-tree register whose early arrival at FF is 279.3 ps, 22 ps before the mean); the ECO stage had chosen its reference before loading the routed parasitics and read these paths above +7.4 ps, which the flow at HEAD corrects but has not yet run (`signoff/pending`).
-The project's own checks pass for flat timing (against the hand-off SDCs), clock insertion and skew against the specification's limits, Liberty agreement, IR drop of both levels, utilization, channels, SLVT share and scan shift; the plan's split of the insertion between the levels stays open (`signoff/pending`).
-`make signoff` has not run from a clean checkout on this layout; its last clean-checkout run was on the layout of commit 294e144 (4 h 18 min 24 s, `runs/top_third_route.rst`).
+**Status: both levels sign off on their own; release 1.0 is not made.** The tile gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, 7d45eaa, and `signoff run --release` at commit f59e82d, whose tile inputs are those of 7d45eaa).
+The top, routed by the flow of commit cefb950 and taken through the ECO stage of commit 41b723a (which reads the SDC after its extraction), gives SIGNOFF PASS in its whole sign-off at commit f59e82d with 29 checks passed (setup +59.4 ps and hold +5.5 ps in `func` and `shift` at SS, TT and FF; clock slew 46.2 ps at TT; static drop 1.88%; `runs/top_fifth_route.rst`, section ECO stage again).
+Not signed off as a release: `make signoff` from a clean checkout and the top's `signoff run --release` have not run on this layout, and the project's flat timing misses hold at FF by 8.7 ps at the output `dac_code[60]` against the hand-off SDCs (`signoff/pending`).
+The project's own checks pass for clock insertion and skew against the specification's limits; the plan's split of the insertion between the levels stays open (`signoff/pending`). Liberty agreement, IR drop of both levels, level figures, scan shift, the hand-off views and the pair timing were last run on the layout before this ECO stage (cefb950) and are not yet rerun.
+`make signoff` last ran from a clean checkout on the layout of commit 294e144 (4 h 18 min 24 s, `runs/top_third_route.rst`).
 The RTL is frozen at commit 5d676b7 (see RTL freeze in `doc/plan.rst`).
-Each row below names the run and commit of its figure; "cefb950" is the top built by the flow of that commit from the tile of 7d45eaa, and "c92d7be" the one before it (`runs/top_fourth_route.rst`).
+Each row below names the run and commit of its figure; "41b723a" is the top of cefb950 with the ECO stage of 41b723a, "cefb950" the same route with the earlier ECO stage, and "c92d7be" the one before it (`runs/top_fourth_route.rst`).
 
 ## Targets and results
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | setup slack +155.1 ps, TNS 0, routed and extracted (sign-off) | tile sign-off, a29dcc9 and 7d45eaa |
-| core clock, top | 1.111 ns | setup +56.4 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off, cefb950 |
-| hold at FF | 8 ps uncertainty | tile +10.9 ps; top -4.1 ps on 39 endpoints (sign-off, from `s_axis_tdata[163]` into `u_feeder.beat_data[163]`; fails, open) | 7d45eaa, cefb950 |
-| flat timing across both levels | setup and hold met | against the hand-off SDCs: `func` setup +56.4 ps at SS, hold +5.1 ps at FF; `shift` setup +549.1 ps, hold +5.1 ps; between the levels setup +192.3 ps, hold +13.0 ps | `make flat-timing`, cefb950 |
-| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | every port constrained; setup met at both levels; input hold of 39 stream inputs misses by up to 4.1 ps at FF | 7d45eaa, cefb950 |
-| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 519.9 ps at SS over both levels, 357.9 ps at FF; tile trees 210.1 ps at SS; the top's flip-flops miss the plan's 300 ps for the trunk and top trees | `make clock-insertion`, cefb950 |
-| core clock skew | 100 ps (50 ps inside a level) | 92.1 ps at SS and 79.5 ps at FF over both levels; inside the tile 41.3 ps, inside the top 77.3 ps at SS (misses the plan's 50 ps), between the levels' means 27.2 ps | `make clock-insertion`, cefb950 |
-| clock slew at TT | 60 ps (sign-off) | 40.8 ps, no pin of 2,685 over (74.0 ps on 7 pins before the leaf split, c92d7be) | top sign-off, cefb950 |
+| core clock, top | 1.111 ns | setup +59.4 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off, 41b723a |
+| hold at FF | 8 ps uncertainty | tile +10.9 ps; top +5.5 ps (sign-off, at SRAM 7's chip enable; -4.1 ps on 39 stream inputs with the earlier ECO stage, cefb950) | 7d45eaa, 41b723a |
+| flat timing across both levels | setup and hold met | against the hand-off SDCs: `func` setup +59.4 ps at SS, hold -8.7 ps at FF at the output `dac_code[60]` (fails, open); `shift` setup +551.1 ps, hold -8.7 ps; between the levels setup +192.7 ps, hold +12.8 ps | `make flat-timing`, 41b723a |
+| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | every port constrained; setup and hold met at both levels in sign-off (output hold +13.3 ps at FF) | 7d45eaa, 41b723a |
+| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 521.5 ps at SS over both levels, 358.8 ps at FF; tile trees 210.1 ps at SS; the top's flip-flops miss the plan's 300 ps for the trunk and top trees | `make clock-insertion`, 41b723a |
+| core clock skew | 100 ps (50 ps inside a level) | 94.3 ps at SS and 81.0 ps at FF over both levels; inside the top 79.9 ps at SS and 81.0 ps at FF (misses the plan's 50 ps); inside the tile 24.1 ps and between the levels' means 21.8 ps at FF | `make clock-insertion`, 41b723a |
+| clock slew at TT | 60 ps (sign-off) | 46.2 ps, no pin of 2,685 over (74.0 ps on 7 pins before the leaf split, c92d7be) | top sign-off, 41b723a |
 | tile utilization | 58% | 57.3% routed | `make level-figures`, 7d45eaa |
 | channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, cefb950 |
 | SLVT share | 35% of cells | tile 13.0%, top 11.3% routed | `make level-figures`, 7d45eaa and cefb950 |
-| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.201% on VDD, 0.189% on VSS; top 1.881% and 1.449% (west instance; cefb950); east instance under the same bump grid 1.986% and 1.127%; both levels 2.082% and 1.638% (estimates) | tile and top sign-off, `make ir-total`, `make ir-east`, cefb950 |
+| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.201% on VDD, 0.189% on VSS; top 1.879% and 1.449% (west instance; 41b723a; 1.881% and 1.449% on cefb950); east instance under the same bump grid 1.986% and 1.127%; both levels 2.082% and 1.638% (estimates) | tile and top sign-off, `make ir-total`, `make ir-east`, cefb950 |
 | stream beat to DAC code | 16 cycles, equal in all chains | 14 cycles, equal in all chains | bench `test=workload`, every run since 5d676b7 |
 | throughput | 8 complex samples per cycle | 8 | bench `test=workload`, every run since 5d676b7 |
 | Liberty models within 10 ps of the routed level | 10 ps | late and early model of each level: tile 0.29, 0.28 and 0.29 ps, macro 0.34, 0.33 and 0.33 ps at SS, TT and FF | `make liberty-check`, cefb950 |
@@ -51,19 +50,19 @@ Closed:
 - RTL of both levels at full size, `TAPS` = 3, frozen at commit 5d676b7;
 - constraints per level and mode, and the early sign-off of both placed levels;
 - the tile's sign-off (SIGNOFF PASS) and its hand-off views, written one corner a session from an SDC without driving cell and load;
-- on the top: signal slew across the tile row, static drop (1.88% against 2%, both levels 2.08%), the router's rule check (0 violations; one M3 spacing miss on the layout of c92d7be), and clock slew (40.8 ps at TT after the tree stage's leaf split, from 74.0 ps on 7 pins);
+- the top's sign-off (SIGNOFF PASS on the layout of 41b723a): hold into the stream feeder (+5.5 ps worst at FF, from -4.1 ps), signal slew across the tile row, static drop (1.88% against 2%, both levels 2.08% on cefb950), the router's rule check (0 violations), and clock slew (46.2 ps at TT);
 - clock insertion and skew against the specification's 600 ps and 100 ps at SS and FF;
 - flat timing of both levels, now against the hand-off SDCs, whose output delays had the mean clock arrival added where it must be taken off (fixed in `scripts/handoff_sdc.tcl`; `runs/top_fourth_route.rst`);
 - the four-state reset simulation, the scan shift through every chain of both levels, and the Liberty agreement of both levels at SS, TT and FF.
 
-Open, on the layout of commit cefb950 unless named (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
-- hold at FF into the stream feeder: -4.1 ps on 39 endpoints from `s_axis_tdata` into `u_feeder.beat_data`. Sign-off's port reference at FF is the capture-tree register nearest the mean, whose early arrival (279.3 ps) lies 22 ps before the mean of 301.3 ps. The ECO stage read these paths above +7.4 ps because it read the SDC before its extraction, and the SDC chose its reference register on estimated wires; the flat check against the hand-off SDCs (mean taken as a number) reads +5.1 ps. The ECO stage now reads the SDC after the SPEF (`flow/txdfe/eco.tcl`), and on this layout's routed database it then reads -17.2 ps on `u_feeder.beat_data[163]` before repair, so its hold repair takes these inputs to its 15 ps margin; that stage has not been run to GDS (`make top-gds` at HEAD reruns it, about 2 h, then fill and GDS), and an incremental detailed route after 18 buffers grew to 388,029 violations in its first pass (`runs/top_fifth_route.rst`);
-- the plan's split of the clock budget: the top's flip-flops reach 519.9 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops (427.8 to 477.5 ps), and the top's own skew is 77.3 ps at SS against 50 ps;
+Open, on the layout of commit 41b723a unless named (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
+- flat hold at FF at the outputs: -8.7 ps at `dac_code[60]` (TNS -221.2 ps) in the project's flat timing against the hand-off SDCs, which place the external capture register at the mean clock arrival (301.1 ps at FF), where the DAC register's data leaves the pin at 300.4 ps; sign-off's output hold on the same path passes (+13.3 ps), the cause is not yet analysed further (`runs/top_fifth_route.rst`);
+- the plan's split of the clock budget: the top's flip-flops reach 521.5 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops, and the top's own skew is 79.9 ps at SS and 81.0 ps at FF against 50 ps;
 - the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract: 5,501 M4.W.3 markers on the views of c92d7be, all on the SRAMs' 96 nm M4 supply pins (`make pair-abstract`, which fails on a marker anywhere else); a pending row that starts with 'tool:';
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
 - the reset synchronizers' stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear).
 
-Hand-off, from the layout of cefb950: `make handoff` builds every view and `make handoff-check` passes (its SDC item now requires the mean arrival added to input delays and taken off output delays); the Liberty models agree within 0.34 ps at SS and 0.33 ps at TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 528.5 ps before to 330.1 ps after the west one's. `make ir-east` gives the east instance 1.986% and 1.127%. From the views of c92d7be (not rerun on cefb950): `make pair-drc` (2 h 47 min at 6 workers) leaves drc open under the 'tool:' row, with all 5,501 M4.W.3 markers on the SRAMs' pins (`make pair-abstract`). Release 1.0 has not been made: the macro is not signed off, and `make signoff` from a clean checkout and `signoff run --release` have not run on this layout.
+Hand-off, from the layout of cefb950 (not yet rebuilt from 41b723a): `make handoff` builds every view and `make handoff-check` passes (its SDC item now requires the mean arrival added to input delays and taken off output delays); the Liberty models agree within 0.34 ps at SS and 0.33 ps at TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 528.5 ps before to 330.1 ps after the west one's. `make ir-east` gives the east instance 1.986% and 1.127%. From the views of c92d7be (not rerun on cefb950): `make pair-drc` (2 h 47 min at 6 workers) leaves drc open under the 'tool:' row, with all 5,501 M4.W.3 markers on the SRAMs' pins (`make pair-abstract`). Release 1.0 has not been made: `make signoff` from a clean checkout and the top's `signoff run --release` have not run on the layout of 41b723a, the hand-off views are not rebuilt from it, and the flat hold miss at the outputs is open; the tile's `signoff run --release` passes.
 
 ## Using the repository
 
