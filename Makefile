@@ -84,6 +84,9 @@ tile-cts: tile-repair
 
 # detailed routing runs on eight threads, everything else on four
 ROUTE_OPENROAD := openroad -exit -no_init -no_splash -threads 8
+# but the top's ECO stage, which routes every signal net again, runs on twelve: on eight it took 11,357 s with the
+# top routed by the flow of commit cefb950, 3 h 3 min of it in detailed routing (peak 29.1 GB of memory)
+ECO_OPENROAD := openroad -exit -no_init -no_splash -threads 12
 
 tile-route: tile-cts
 	$(call stage,txdfe_tile,route,$(TILE)/route.odb,\
@@ -214,7 +217,7 @@ top-route: top-cts
 	  $(TOP)/cts.stamp flow/txdfe/route.tcl flow/txdfe/channels.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
 	$(call stage,txdfe,eco,$(TOP)/eco.odb,\
 	  STAGE_INPUT=$(TOP)/route.odb STAGE_OUTPUT=$(TOP)/eco.odb STAGE_REPORTS=$(TOP)/reports \
-	  $(ROUTE_OPENROAD) flow/txdfe/eco.tcl,\
+	  $(ECO_OPENROAD) flow/txdfe/eco.tcl,\
 	  $(TOP)/route.stamp flow/txdfe/eco.tcl flow/txdfe/hold_fix.tcl flow/txdfe/channels.tcl flow/txdfe/libraries.tcl flow/libraries.tcl constraints/txdfe_func.sdc)
 	$(call stage,txdfe,fill,$(TOP)/final.odb,\
 	  STAGE_INPUT=$(TOP)/eco.odb STAGE_OUTPUT=$(TOP)/final.odb $(OPENROAD) flow/txdfe/fill.tcl,\

@@ -119,12 +119,48 @@ global_route -start_incremental
 strengthen_row_crossings
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# the output delays as the chip reads them, for the hold repair
+# the hand-off SDCs (scripts/handoff_sdc.tcl) count each port delay from one number, the mean clock arrival at the
+# top's registers, where the macro's SDC counts it from the register nearest that mean over all corners, which need
+# not be nearest at FF; on the top routed with the ECO stage of commit 41b723a, sign-off's output hold passed
+# (+13.3 ps) and the flat timing against the hand-off SDCs missed hold at FF by 8.7 ps at dac_code[60] (data at the
+# pin at 300.4 ps, the mean 301.1 ps, hold 8 ps); so the hold repair sees every output delay counted
+# from the mean, at the slow corner for setup and at the fast corner for hold, as the hand-off SDCs of those corners
+# count it, and the macro's own output delays are set again after it; inputs keep the macro's reference, because
+# the later hand-off launch is the easier one for hold there
+proc output_delays {handoff} {
+  set channel [open $::env(TXDFE_ROOT)/constraints/txdfe_func.sdc]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set clocks {core clk_core fabric clk_fabric}
+  set count 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {![regexp {^set_output_delay \{\*\}\$(\w+) (-max|-min) ([0-9.]+) (.+)$} $line -> word side value ports]} continue
+    if {$handoff} {
+      set clock [dict get $clocks $word]
+      set corner [expr {$side eq "-max" ? "slow" : "fast"}]
+      set mean [mean_clock_arrival $clock $corner]
+      if {$mean <= 0} { error "output_delays: no mean arrival of $clock at the $corner corner" }
+      set delay [format %.1f [expr {$value - $mean}]]
+      uplevel #0 [list set_output_delay -clock $clock $side $delay [uplevel #0 [list subst $ports]]]
+      puts "eco: output delay $side $delay ($value less the mean $clock arrival [format %.1f $mean] ps at $corner) at $ports"
+    } else {
+      uplevel #0 $line
+    }
+    incr count
+  }
+  if {$count == 0} { error "output_delays: the macro's SDC has no output delay that this procedure reads" }
+}
+output_delays 1
 # hold is repaired to 15 ps beyond the SDC's 8 ps, because routing every net again moves it: with a margin of
 # 8 ps the routed top came out at +0.9 ps at FF into SRAM 7's chip enable
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 # and the endpoints that it leaves under that margin (RSZ-0064) get buffers of their own
 source $::env(TXDFE_ROOT)/flow/txdfe/hold_fix.tcl
 hold_fix 15 BUFx2_ASAP7_75t_R 4
+output_delays 0
 
 # only the new and the resized cells move in legalization
 proc legalize_changed {} {
@@ -183,3 +219,8 @@ summary "routed wires after the repair"
 sta::redirect_file_end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_after_hold.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/eco_after_setup.rpt
+# and the outputs' hold as the chip reads it
+output_delays 1
+report_checks -path_delay min -scenes fast -to [all_outputs] -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $reports/eco_after_output_hold.rpt
+output_delays 0
