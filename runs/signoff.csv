@@ -1,19 +1,19 @@
 name,figure,value
 txdfe,bench_latency_cycles,14
 txdfe,bench_samples_per_cycle,8
-txdfe,cell_area_um2,2557.29
+txdfe,cell_area_um2,2569.32
 txdfe,core_area_um2,93035.7
 txdfe,die_area_um2,94564.5
 txdfe,excepted_endpoints,403
 txdfe,exceptions,17
-txdfe,hold_slack_ns,0.005533
-txdfe,max_delays_ns,12.4775
+txdfe,hold_slack_ns,0.004586
+txdfe,max_delays_ns,12.4779
 txdfe,period_ns,1.111
-txdfe,power_mw,79.125
-txdfe,setup_slack_ns,0.059368
+txdfe,power_mw,79.1278
+txdfe,setup_slack_ns,0.044627
 txdfe,synth_cells,8148
 txdfe,timed_endpoints,13459
-txdfe,wire_length_um,296809
+txdfe,wire_length_um,296880
 txdfe_tile,bench_latency_cycles,14
 txdfe_tile,bench_samples_per_cycle,8
 txdfe_tile,cell_area_um2,4054.51
