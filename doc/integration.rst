@@ -203,7 +203,7 @@ The port budgets are input and output delays on the clock of each port, taken fr
 The macro's SDC counts each delay from the mean arrival of the clock at the macro's registers, not from the clock pin.
 The time left inside the macro is the period less the setup uncertainty and the external delay (468 ps on each side of the sync bus, for example).
 Every port budget has a minimum of 0 ps, and the macro checks hold against a signal that changes at the mean clock arrival.
-The mean arrivals that sign-off measured on the top routed by the flow of commit cefb950, over the top's own registers, are the references of the hand-off SDCs, which add them to each input delay and take them off each output delay, so that each delay counts from the clock pin (the external register that captures an output is clocked at the mean arrival):
+The mean arrivals that sign-off measured on the top built by the flow of commit 6179b9b, over the top's own registers, are the references of the hand-off SDCs, which add them to each input delay and take them off each output delay, so that each delay counts from the clock pin (the external register that captures an output is clocked at the mean arrival):
 
 .. list-table:: Mean clock arrival at the macro's registers, both modes (ps)
    :header-rows: 1
@@ -216,14 +216,15 @@ The mean arrivals that sign-off measured on the top routed by the flow of commit
    * - ``clk_core``
      - 454.2
      - 357.0
-     - 301.3
+     - 301.4
    * - ``clk_fabric``
      - 79.8
      - 58.0
      - 45.8
 
-Sign-off of the macro takes the reference as the register nearest the mean and times that register's own clock path with the 5% on-chip variation, so in its hold analysis at FF the reference of ``clk_core`` comes at the register's early arrival, 279.3 ps, 22 ps before the mean.
+Sign-off of the macro takes the reference as the register nearest the mean and times that register's own clock path with the 5% on-chip variation, so in its hold analysis at FF the reference of ``clk_core`` came at the register's early arrival, 279.3 ps, 22 ps before the mean, on the top routed by the flow of commit cefb950.
 The hand-off SDCs take the mean as a fixed number; an external launch register clocked earlier than the mean at the macro's pins leaves the stream inputs less hold margin than these files show.
+The macro's ECO stage repairs the outputs' hold with their delays counted from the mean, as the hand-off SDCs count them, so an external register that captures an output at the mean arrival has at least the hold that the hand-off SDCs show: on the top built by the flow of commit 6179b9b the flat timing against them reads +15.0 ps of output hold at FF (``dac_code[10]``) beyond the 8 ps uncertainty.
 
 The functional mode gives these delays, in ps.
 
@@ -476,15 +477,15 @@ It counts from the bumps, and any drop in the package and bumps comes on top of 
    * - Item
      - Figure
    * - macro power, sustained workload
-     - 79.1 mW at TT in sign-off's power check of the top routed by the flow of commit cefb950, with each tile at its own run's 2.985 mW and each SRAM at 4 mW (an estimate)
+     - 79.1 mW at TT in sign-off's power check of the top built by the flow of commit 6179b9b, with each tile at its own run's 2.985 mW and each SRAM at 4 mW (an estimate)
    * - static drop, top level, west instance, VDD and VSS
-     - 1.881% and 1.449% (top sign-off, cefb950, an estimate)
+     - 1.879% and 1.449% (top sign-off, 6179b9b, an estimate)
    * - static drop, top level, east instance, VDD and VSS
-     - 1.986% at SRAM 7 and 1.127% (``make ir-east``, sign-off's ir check with the east instance's bumps, cefb950, an estimate)
+     - 1.986% at SRAM 7 and 1.048% at ``clock_sram_5`` (``make ir-east``, sign-off's ir check with the east instance's bumps, 6179b9b, an estimate)
    * - static drop, tile, VDD and VSS
-     - 0.201% and 0.189% (tile sign-off, commit 7d45eaa)
+     - 0.201% and 0.189% (tile sign-off, commits 7d45eaa and 6179b9b)
    * - static drop, both levels, VDD and VSS
-     - 2.082% and 1.638% for the west instance (``make ir-total``, cefb950), 2.187% and 1.316% for the east instance with the tile's figures added (cefb950), estimates
+     - 2.080% and 1.638% for the west instance (``make ir-total``, 6179b9b), 2.187% and 1.237% for the east instance with the tile's figures added (6179b9b), estimates
 
 The top strip, north of y = 130.68 um, lies beyond the last row of ``VDD`` bumps and draws its current from the south.
 The power and drop figures rest on the typical-only view of the SRAMs and are estimates.
@@ -519,7 +520,7 @@ A later edge at the east instance's ``core_clk`` adds to the setup slack of that
 The chip must keep the arrival of the edge at the east instance's ``core_clk`` pin, against that at the west instance's, inside the window below at each corner, including the skew and on-chip variation of the chip's clock distribution.
 The window is found by timing the pair with the late and early Liberty models of the macro, the functional clock and uncertainties and 5% on-chip variation.
 
-``make pair-timing`` gives the window at SS, TT and FF; on the models of the top routed by the flow of commit cefb950 it reads, with both clock pins on the same edge:
+``make pair-timing`` gives the window at SS, TT and FF; on the models of the top built by the flow of commit 6179b9b it reads, with both clock pins on the same edge:
 
 .. list-table::
    :header-rows: 1
@@ -530,19 +531,19 @@ The window is found by timing the pair with the late and early Liberty models of
      - Hold slack at zero skew (ps)
      - Window for the east ``core_clk`` (ps)
    * - SS
-     - 528.5 (``sync_in[23]``)
-     - 526.8 (``sync_in[14]``)
-     - 528.5 before to 526.8 after
+     - 528.7 (``sync_in[23]``)
+     - 528.2 (``sync_in[14]``)
+     - 528.7 before to 528.2 after
    * - TT
-     - 681.4 (``sync_in[23]``)
-     - 399.4 (``sync_in[14]``)
-     - 681.4 before to 399.4 after
+     - 681.6 (``sync_in[23]``)
+     - 400.5 (``sync_in[14]``)
+     - 681.6 before to 400.5 after
    * - FF
-     - 771.9 (``sync_in[23]``)
-     - 330.1 (``sync_in[14]``)
-     - 771.9 before to 330.1 after
+     - 772.1 (``sync_in[23]``)
+     - 330.8 (``sync_in[14]``)
+     - 772.1 before to 330.8 after
 
-Over all three corners the east instance's ``core_clk`` may therefore see the edge from 528.5 ps before to 330.1 ps after the west instance's.
+Over all three corners the east instance's ``core_clk`` may therefore see the edge from 528.7 ps before to 330.8 ps after the west instance's.
 The same timing with the east pin 1,000 ps late reads negative hold slack, and ``make pair-timing`` fails unless it does.
 
 Hand-off views
@@ -582,7 +583,7 @@ The chip's timing must read the late model for maximum and the early model for m
 The models were written without the driving cell and load of the macro's SDC, and the drivers and loads of the chip apply.
 Each model must agree with the port timing of the routed macro within 10 ps at its corner.
 
-On the top routed by the flow of commit cefb950 the models agreed within 0.34 ps at SS and 0.33 ps at TT and FF, and the tile's views within 0.29 ps (``make liberty-check``).
+On the top built by the flow of commit 6179b9b the models agree within 0.34 ps at SS and 0.33 ps at TT and FF, and the tile's views within 0.29 ps (``make liberty-check``), as on the top routed by the flow of commit cefb950.
 
 The platform has one set of extraction rules, so SS, TT and FF of each level share one extraction, and the three SPEF files of a level differ only in name.
 The LEF carries no antenna values, and the antenna check of the chip sees no gate or diffusion area at the macro pins.
@@ -592,7 +593,8 @@ The capture SRAMs have a typical-only Liberty view, which timing derates by 10% 
 Open items
 ----------
 
-The macro is not signed off.
-Sign-off of the top routed by the flow of commit cefb950 and taken through the ECO stage of commit 41b723a passes (SIGNOFF PASS, hold +5.5 ps at FF); the views and figures in this manual come from the same route with the earlier ECO stage (cefb950) and have not been rebuilt from that layout. The project's flat timing of that layout against the hand-off SDCs misses hold at FF by 8.7 ps at the output ``dac_code[60]``, where the external capture register is taken at the mean clock arrival; a chip that captures the DAC outputs with a register clocked at the mean arrival must allow for it until this item is closed.
-The plan's split of the clock insertion between the levels is open as well, and the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers, all on those pins).
+The macro is not yet released.
+The top built by the flow of commit 6179b9b signs off (SIGNOFF PASS, 29 checks passed, hold +4.6 ps at FF), and so does the tile; the views and figures in this manual come from that build unless a figure names another commit.
+``make signoff`` from a clean checkout has not run on this build, and the top's ``signoff run --release`` was stopped unfinished.
+The plan's split of the clock insertion between the levels is open, and the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers on the views of commit c92d7be, all on those pins; not rerun since).
 The README lists each open item with its figure and cause.

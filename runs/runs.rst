@@ -149,3 +149,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0 (router); sign-off's drc passes
      - 94,565 die, 73.7% utilization with tiles and SRAMs
+   * - top_rebuild
+     - 6179b9b
+     - both levels
+     - both levels from an empty build folder; route stage to 0 violations in 27 passes; ECO stage with the hand-off reference at the outputs (152 hold buffers, full reroute to 0 violations in 1 h 34 min on 12 threads), fill, GDS and whole sign-off: SIGNOFF PASS, 29 checks passed; tile ``--release`` SIGNOFF PASS, 28 passed; flat timing passes
+     - +44.6 (sign-off, ``func`` and ``shift`` at SS, TT, FF)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off's drc passes
+     - 94,565 die, 247,127 cells placed with the tiles

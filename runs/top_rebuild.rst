@@ -107,3 +107,25 @@ skew inside the top (plan 50)   79.9 ps, 81.0 ps                       79.1 ps a
 
 The flat output hold was read by a session of OpenSTA on the same netlists, SPEF and hand-off SDC of ``func`` at FF as ``make flat-timing`` (``report_checks -path_delay min -to [all_outputs]``): the hand-off SDC puts the external capture at 301.4 ps plus 8 ps, and ``dac_code[10]`` leaves the pin at 324.4 ps.
 The ``flat_timing`` row is taken out of ``signoff/pending``; the ``clock_insertion`` row stays with these figures.
+
+The rest of the own checks ran after the whole sign-off, from its folder and the tile's ``--release`` folder (``make -k SIGNOFF_TILE=build/signoff/txdfe_tile_release liberty-check ir-total level-figures scan-sim-top handoff handoff-check pair-timing``, 20:10 onwards):
+
+==============================  ==========================================================================
+Own check                       this build (flow of 6179b9b)
+==============================  ==========================================================================
+Liberty agreement (10 ps)       tile 0.29, 0.28, 0.29 ps; macro 0.34, 0.33, 0.33 ps at SS, TT, FF: pass
+drop of both levels (3%)        2.080% VDD, 1.638% VSS (tile 0.201% and 0.189% added): pass
+levels                          tile 57.3% utilization, SLVT 13.0%; top SLVT 11.0% (2,015 of 18,319
+                                cells), channels 5.994 um and free of cells: pass
+scan shift, top                 17 of 17 chains intact (2,095 or 2,096 flip-flops a core chain, 79 in
+                                the fabric chain): pass
+hand-off views                  ``make handoff`` built every view; ``make handoff-check`` passes (524
+                                ports; 394 pins north, 24 east, 82 south, 24 west; 24 ``sync_out`` pins on
+                                their partners' tracks) and fails on its bad pin file
+pair timing                     pass at SS, TT, FF; the east ``core_clk`` may see the edge from 528.7 ps
+                                before to 330.8 ps after the west one's (528.5 and 330.1 ps on cefb950)
+==============================  ==========================================================================
+
+``make SIGNOFF_CORES=4 ir-east`` (sign-off's ir and power checks with the bumps over the east instance, 642 s for the drop): 1.986% on VDD at SRAM 7 and 1.048% on VSS at ``clock_sram_5`` (1.986% and 1.127% on cefb950), estimates.
+
+Top ``signoff run --release`` on this build: stopped unfinished at the landing deadline (20:59 to 21:40), with 26 checks passed, none failed, and drc not finished.

@@ -9,37 +9,37 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 
 ![The macro routed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
-**Status: both levels sign off on their own; release 1.0 is not made.** The tile gives SIGNOFF PASS on its routed database and GDS (commit a29dcc9, 7d45eaa, and `signoff run --release` at commit f59e82d, whose tile inputs are those of 7d45eaa).
-The top, routed by the flow of commit cefb950 and taken through the ECO stage of commit 41b723a (which reads the SDC after its extraction), gives SIGNOFF PASS in its whole sign-off at commit f59e82d with 29 checks passed (setup +59.4 ps and hold +5.5 ps in `func` and `shift` at SS, TT and FF; clock slew 46.2 ps at TT; static drop 1.88%; `runs/top_fifth_route.rst`, section ECO stage again).
-Not signed off as a release: `make signoff` from a clean checkout and the top's `signoff run --release` have not run on this layout, and the project's flat timing misses hold at FF by 8.7 ps at the output `dac_code[60]` against the hand-off SDCs (`signoff/pending`).
-The project's own checks pass for clock insertion and skew against the specification's limits; the plan's split of the insertion between the levels stays open (`signoff/pending`). Liberty agreement, IR drop of both levels, level figures, scan shift, the hand-off views and the pair timing were last run on the layout before this ECO stage (cefb950) and are not yet rerun.
+**Status: both levels sign off on a build from an empty build folder; release 1.0 is not made.** The tile gives SIGNOFF PASS on its routed database and GDS (`signoff run --release` at commit 6179b9b, 28 passed, the same figures as at commits a29dcc9 and 7d45eaa).
+The top, rebuilt by the flow of commit 6179b9b (whose ECO stage repairs output hold with the output delays counted from the mean clock arrival, as the hand-off SDCs count them), gives SIGNOFF PASS in its whole sign-off at that commit with 29 checks passed (setup +44.6 ps and hold +4.6 ps in `func` and `shift` at SS, TT and FF; output hold +37.0 ps; clock slew 44.1 ps at TT; static drop 1.88%; `runs/top_rebuild.rst`).
+The project's flat timing across both levels passes against the hand-off SDCs (output hold +15.0 ps at FF, where the layout of commit 41b723a missed by 8.7 ps), and clock insertion and skew pass against the specification's limits; the plan's split of the insertion between the levels stays open (`signoff/pending`).
+Not signed off as a release: `make signoff` from a clean checkout and the top's `signoff run --release` have not run on this layout, and the pair's drc stays open under a 'tool:' row.
 `make signoff` last ran from a clean checkout on the layout of commit 294e144 (4 h 18 min 24 s, `runs/top_third_route.rst`).
 The RTL is frozen at commit 5d676b7 (see RTL freeze in `doc/plan.rst`).
-Each row below names the run and commit of its figure; "41b723a" is the top of cefb950 with the ECO stage of 41b723a, "cefb950" the same route with the earlier ECO stage, and "c92d7be" the one before it (`runs/top_fourth_route.rst`).
+Each row below names the run and commit of its figure; "6179b9b" is the build of both levels from an empty build folder by the flow of that commit (`runs/top_rebuild.rst`), "41b723a" the top routed by the flow of cefb950 with the ECO stage of 41b723a, and "cefb950" the same route with the earlier ECO stage (`runs/top_fifth_route.rst`).
 
 ## Targets and results
 
 | Target (requirements) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | setup slack +155.1 ps, TNS 0, routed and extracted (sign-off) | tile sign-off, a29dcc9 and 7d45eaa |
-| core clock, top | 1.111 ns | setup +59.4 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off, 41b723a |
-| hold at FF | 8 ps uncertainty | tile +10.9 ps; top +5.5 ps (sign-off, at SRAM 7's chip enable; -4.1 ps on 39 stream inputs with the earlier ECO stage, cefb950) | 7d45eaa, 41b723a |
-| flat timing across both levels | setup and hold met | against the hand-off SDCs: `func` setup +59.4 ps at SS, hold -8.7 ps at FF at the output `dac_code[60]` (fails, open); `shift` setup +551.1 ps, hold -8.7 ps; between the levels setup +192.7 ps, hold +12.8 ps | `make flat-timing`, 41b723a |
-| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | every port constrained; setup and hold met at both levels in sign-off (output hold +13.3 ps at FF) | 7d45eaa, 41b723a |
-| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 521.5 ps at SS over both levels, 358.8 ps at FF; tile trees 210.1 ps at SS; the top's flip-flops miss the plan's 300 ps for the trunk and top trees | `make clock-insertion`, 41b723a |
-| core clock skew | 100 ps (50 ps inside a level) | 94.3 ps at SS and 81.0 ps at FF over both levels; inside the top 79.9 ps at SS and 81.0 ps at FF (misses the plan's 50 ps); inside the tile 24.1 ps and between the levels' means 21.8 ps at FF | `make clock-insertion`, 41b723a |
-| clock slew at TT | 60 ps (sign-off) | 46.2 ps, no pin of 2,685 over (74.0 ps on 7 pins before the leaf split, c92d7be) | top sign-off, 41b723a |
-| tile utilization | 58% | 57.3% routed | `make level-figures`, 7d45eaa |
-| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, cefb950 |
-| SLVT share | 35% of cells | tile 13.0%, top 11.3% routed | `make level-figures`, 7d45eaa and cefb950 |
-| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.201% on VDD, 0.189% on VSS; top 1.879% and 1.449% (west instance; 41b723a; 1.881% and 1.449% on cefb950); east instance under the same bump grid 1.986% and 1.127%; both levels 2.082% and 1.638% (estimates) | tile and top sign-off, `make ir-total`, `make ir-east`, cefb950 |
+| core clock at SS 0.63 V 100 C with 5% OCV, tile | 1.111 ns | setup slack +155.1 ps, TNS 0, routed and extracted (sign-off) | tile sign-off, 7d45eaa and 6179b9b |
+| core clock, top | 1.111 ns | setup +44.6 ps (sign-off, routed, `func` and `shift` at SS, TT, FF) | top sign-off, 6179b9b |
+| hold at FF | 8 ps uncertainty | tile +10.9 ps; top +4.6 ps (sign-off, at SRAM 5's write data, an estimate on the SRAMs' typical-only view) | 6179b9b (tile and top) |
+| flat timing across both levels | setup and hold met | against the hand-off SDCs: `func` setup +44.6 ps at SS, hold +4.6 ps at FF; `shift` setup +547.7 ps, hold +5.5 ps; outputs' hold +15.0 ps at FF (`dac_code[10]`; -8.7 ps on 41b723a); between the levels setup +195.4 ps, hold +12.8 ps | `make flat-timing`, 6179b9b |
+| port budgets (stream 445, sync 610, DAC 500, AHB 1,500 ps) | in the SDCs | every port constrained; setup and hold met at both levels in sign-off (output hold +37.0 ps at FF) | 6179b9b |
+| core clock insertion, pin to any flip-flop | 600 ps (tile tree 250 ps) | 522.0 ps at SS over both levels, 359.2 ps at FF; tile trees 210.1 ps at SS; the top's flip-flops miss the plan's 300 ps for the trunk and top trees | `make clock-insertion`, 6179b9b |
+| core clock skew | 100 ps (50 ps inside a level) | 94.0 ps at SS and 80.6 ps at FF over both levels; inside the top 79.1 ps at SS and 80.6 ps at FF (misses the plan's 50 ps); inside the tile 24.1 ps and between the levels' means 21.6 ps at FF | `make clock-insertion`, 6179b9b |
+| clock slew at TT | 60 ps (sign-off) | 44.1 ps, no pin of 2,685 over (74.0 ps on 7 pins before the leaf split, c92d7be) | top sign-off, 6179b9b |
+| tile utilization | 58% | 57.3% routed | `make level-figures`, 6179b9b |
+| channels between tiles | 12 um | 5.994 um, free of cells | `make level-figures`, 6179b9b |
+| SLVT share | 35% of cells | tile 13.0%, top 11.0% routed | `make level-figures`, 6179b9b |
+| static IR drop per rail | 3% (tile 1%, top 2%) | tile 0.201% on VDD, 0.189% on VSS; top 1.879% and 1.449% (west instance); both levels 2.080% and 1.638%; east instance under the same bump grid 1.986% and 1.048% (estimates) | tile and top sign-off, `make ir-total` and `make ir-east`, 6179b9b |
 | stream beat to DAC code | 16 cycles, equal in all chains | 14 cycles, equal in all chains | bench `test=workload`, every run since 5d676b7 |
 | throughput | 8 complex samples per cycle | 8 | bench `test=workload`, every run since 5d676b7 |
-| Liberty models within 10 ps of the routed level | 10 ps | late and early model of each level: tile 0.29, 0.28 and 0.29 ps, macro 0.34, 0.33 and 0.33 ps at SS, TT and FF | `make liberty-check`, cefb950 |
-| scan shift through every chain | all chains | tile 2 of 2 (7d45eaa), top 17 of 17 on the routed netlist with the tile inlined (2,095 or 2,096 flip-flops a core chain, 79 in the fabric chain) | `make scan-sim-tile`, `make scan-sim-top`, cefb950 |
+| Liberty models within 10 ps of the routed level | 10 ps | late and early model of each level: tile 0.29, 0.28 and 0.29 ps, macro 0.34, 0.33 and 0.33 ps at SS, TT and FF | `make liberty-check`, 6179b9b |
+| scan shift through every chain | all chains | tile 2 of 2, top 17 of 17 on the routed netlist with the tile inlined (2,095 or 2,096 flip-flops a core chain, 79 in the fabric chain) | `make scan-sim-tile`, every CI run; `make scan-sim-top`, 6179b9b |
 | no control output unknown after reset | four-state | passes (416 core edges, 2,897 output checks) | `make reset-sim`, every CI run and c92d7be |
-| cells | about 220,000 placed (tile 26,000, top 12,000 in the plan) | 246,663 placed: 8 tiles of 28,601 (25,182 synthesized) and the top's own 17,855 (8,148 synthesized, with taps, clock tree, repair and ECO buffers); `TAPS` = 3 because three taps come nearest the plan's 26,000 cells a tile (18,410 at `TAPS` = 2) | tile and top sign-off, 7d45eaa and cefb950 |
-| `make signoff` from a clean checkout | runs in one go | 4 h 18 min 24 s (15,504 s) on the layout of 294e144; not yet run on the layouts of c92d7be and cefb950 | `runs/top_third_route.rst` |
+| cells | about 220,000 placed (tile 26,000, top 12,000 in the plan) | 247,127 placed: 8 tiles of 28,601 (25,182 synthesized) and the top's own 18,319 (8,148 synthesized, with taps, clock tree, repair and ECO buffers); `TAPS` = 3 because three taps come nearest the plan's 26,000 cells a tile (18,410 at `TAPS` = 2) | tile and top sign-off, 6179b9b |
+| `make signoff` from a clean checkout | runs in one go | 4 h 18 min 24 s (15,504 s) on the layout of 294e144; not yet run on the later layouts; the stages alone, from an empty build folder, took 3 h 35 min at 6179b9b (`make top-gds`) | `runs/top_third_route.rst`, `runs/top_rebuild.rst` |
 
 Figures that rest on the SRAMs' typical-only view (the top's timing, power and drop) are estimates.
 
@@ -50,19 +50,18 @@ Closed:
 - RTL of both levels at full size, `TAPS` = 3, frozen at commit 5d676b7;
 - constraints per level and mode, and the early sign-off of both placed levels;
 - the tile's sign-off (SIGNOFF PASS) and its hand-off views, written one corner a session from an SDC without driving cell and load;
-- the top's sign-off (SIGNOFF PASS on the layout of 41b723a): hold into the stream feeder (+5.5 ps worst at FF, from -4.1 ps), signal slew across the tile row, static drop (1.88% against 2%, both levels 2.08% on cefb950), the router's rule check (0 violations), and clock slew (46.2 ps at TT);
+- the top's sign-off (SIGNOFF PASS on the build of 6179b9b, as on the layout of 41b723a before it): hold into the stream feeder and the SRAMs (+4.6 ps worst at FF), output hold (+37.0 ps), signal slew across the tile row, static drop (1.88% against 2%, both levels 2.08%), the router's rule check (0 violations), and clock slew (44.1 ps at TT);
 - clock insertion and skew against the specification's 600 ps and 100 ps at SS and FF;
-- flat timing of both levels, now against the hand-off SDCs, whose output delays had the mean clock arrival added where it must be taken off (fixed in `scripts/handoff_sdc.tcl`; `runs/top_fourth_route.rst`);
+- flat timing of both levels against the hand-off SDCs, including hold at the outputs: the ECO stage's hold repair now counts the output delays from the mean clock arrival, as the hand-off SDCs do, and no longer from the macro's reference register, which came earlier than that mean at FF, and the flat output hold went from -8.7 ps (41b723a) to +15.0 ps (`runs/top_rebuild.rst`);
 - the four-state reset simulation, the scan shift through every chain of both levels, and the Liberty agreement of both levels at SS, TT and FF.
 
-Open, on the layout of commit 41b723a unless named (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
-- flat hold at FF at the outputs: -8.7 ps at `dac_code[60]` (TNS -221.2 ps) in the project's flat timing against the hand-off SDCs, which place the external capture register at the mean clock arrival (301.1 ps at FF), where the DAC register's data leaves the pin at 300.4 ps; sign-off's output hold on the same path passes (+13.3 ps), the cause is not yet analysed further (`runs/top_fifth_route.rst`);
-- the plan's split of the clock budget: the top's flip-flops reach 521.5 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops, and the top's own skew is 79.9 ps at SS and 81.0 ps at FF against 50 ps;
-- the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract: 5,501 M4.W.3 markers on the views of c92d7be, all on the SRAMs' 96 nm M4 supply pins (`make pair-abstract`, which fails on a marker anywhere else); a pending row that starts with 'tool:';
+Open, on the build of commit 6179b9b unless named (each is a row of `signoff/pending` or a failing sign-off item, with its figure and cause):
+- the plan's split of the clock budget: the top's flip-flops reach 522.0 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops, and the top's own skew is 79.1 ps at SS and 80.6 ps at FF against 50 ps;
+- the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract: 5,501 M4.W.3 markers on the views of c92d7be, all on the SRAMs' 96 nm M4 supply pins (`make pair-abstract`, which fails on a marker anywhere else); a pending row that starts with 'tool:', not rerun since;
 - one surviving mutant (the reset value of the broadcast swap register's bit 0), which no input can make visible at the ports as far as the analysis goes;
 - the reset synchronizers' stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear).
 
-Hand-off, from the layout of cefb950 (not yet rebuilt from 41b723a): `make handoff` builds every view and `make handoff-check` passes (its SDC item now requires the mean arrival added to input delays and taken off output delays); the Liberty models agree within 0.34 ps at SS and 0.33 ps at TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 528.5 ps before to 330.1 ps after the west one's. `make ir-east` gives the east instance 1.986% and 1.127%. From the views of c92d7be (not rerun on cefb950): `make pair-drc` (2 h 47 min at 6 workers) leaves drc open under the 'tool:' row, with all 5,501 M4.W.3 markers on the SRAMs' pins (`make pair-abstract`). Release 1.0 has not been made: `make signoff` from a clean checkout and the top's `signoff run --release` have not run on the layout of 41b723a, the hand-off views are not rebuilt from it, and the flat hold miss at the outputs is open; the tile's `signoff run --release` passes.
+Hand-off, from the build of 6179b9b: `make handoff` builds every view and `make handoff-check` passes (and fails, as it must, on its bad pin file); the Liberty models agree within 0.34 ps at SS and 0.33 ps at TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 528.7 ps before to 330.8 ps after the west one's. `make ir-east` gives the east instance 1.986% on VDD (at SRAM 7) and 1.048% on VSS (1.127% on cefb950), estimates. From the views of c92d7be (not rerun since): `make pair-drc` (2 h 47 min at 6 workers) leaves drc open under the 'tool:' row, with all 5,501 M4.W.3 markers on the SRAMs' pins (`make pair-abstract`). Release 1.0 has not been made: `make signoff` from a clean checkout has not run on this build. The top's `signoff run --release` on this build (20:59 to 21:40) was stopped unfinished at the landing deadline, with 26 checks passed, none failed and drc not finished, so its verdict is not known.
 
 ## Using the repository
 
