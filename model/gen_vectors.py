@@ -56,6 +56,12 @@ def table_contents(taps, seed=7):
     gains[0, 7, 0, 15] = (2047, -2048)
     gains[1, 6, 0, 15] = (-2048, 2047)
     gains[1, 7, 0, 14] = (2047, 2047)
+    # the later taps' random gains stay within +-200, where the Booth digits above bit 7 are all sign; these active
+    # gains give each later tap the multiple-of-two digit 011 at every digit from 1 to 5 (0x666 at the odd digits,
+    # 0x198 at the even ones), in both products of each part, at two entries of mid-range samples
+    for tap in range(1, taps):
+        for tile, entry, value in ((2 * tap - 1, 2, (0x666, 0x198)), (2 * tap, 3, (0x198, 0x666))):
+            gains[1, tile, tap, entry] = value
     levels = {}
     for tile in range(CHAINS):
         for rail in range(2):
