@@ -12,6 +12,10 @@ name = "txdfe"
 lef = "build/handoff/txdfe.lef"
 gds = "build/handoff/txdfe.gds"
 
+# the capture SRAMs inside each macro, as the macro's own configuration names them
+[[macro]]
+name = "fakeram_256x64"
+
 # the pair's database and GDS (make pair)
 [files]
 odb = "build/pair/txdfe_pair.odb"
