@@ -501,7 +501,7 @@ The chip drives only the ``sync_in`` pins of the west instance, on the M6 tracks
 Every other pin of each instance is connected by the chip separately.
 
 The LEF closes M1 to M8 over the whole macro and M9 over its supply straps, and the chip can route over either instance only in the M9 lanes between the strap pairs.
-The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``); on the views of the top routed by the flow of commit c92d7be it gives SIGNOFF FAIL on drc with 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum) and no other rule.
+The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``); at release 1.0 (commit e1129b8, on the views of the top built by the flow of commit 6179b9b) it leaves drc open with 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum) in 386 of the pair's 1,926 windows and no other rule, as on the views of commit c92d7be.
 All 5,501 lie on the capture SRAMs' M4 supply pins (96 nm tall), where the macro grid's vias land (``make pair-abstract``, which fails on a marker anywhere else).
 The SRAMs have no layout in the kit and are empty cells in the hand-off GDS; sign-off of the macro takes them as black boxes drawn as their LEF pins and leaves markers among those pins to the abstract, but in the pair they sit inside the macro's GDS and are judged.
 The chip's own drc, with the SRAMs' real layout merged, decides these shapes; the rest of the pair's drawn windows are free of markers beyond those that stock blocks also show.
@@ -583,7 +583,7 @@ The chip's timing must read the late model for maximum and the early model for m
 The models were written without the driving cell and load of the macro's SDC, and the drivers and loads of the chip apply.
 Each model must agree with the port timing of the routed macro within 10 ps at its corner.
 
-On the top built by the flow of commit 6179b9b the models agree within 0.34 ps at SS and 0.33 ps at TT and FF, and the tile's views within 0.29 ps (``make liberty-check``), as on the top routed by the flow of commit cefb950.
+On the top built by the flow of commit 6179b9b the models agree within 0.34 ps at SS and 0.33 ps at TT and FF, and the tile's views within 0.29 ps (``make liberty-check`` in ``make signoff`` at release 1.0, commit e1129b8, as in the build's own run and on the top routed by the flow of commit cefb950).
 
 The platform has one set of extraction rules, so SS, TT and FF of each level share one extraction, and the three SPEF files of a level differ only in name.
 The LEF carries no antenna values, and the antenna check of the chip sees no gate or diffusion area at the macro pins.
@@ -593,8 +593,9 @@ The capture SRAMs have a typical-only Liberty view, which timing derates by 10% 
 Open items
 ----------
 
-The macro is not yet released.
-The top built by the flow of commit 6179b9b signs off (SIGNOFF PASS, 29 checks passed, hold +4.6 ps at FF), and so does the tile; the views and figures in this manual come from that build unless a figure names another commit.
-``make signoff`` from a clean checkout has not run on this build, and the top's ``signoff run --release`` was stopped unfinished.
-The plan's split of the clock insertion between the levels is open, and the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers on the views of commit c92d7be, all on those pins; not rerun since).
+Release 1.0 is commit e1129b8, on the layout that the flow of commit 6179b9b built.
+At that commit ``make signoff`` from a clean checkout gives SIGNOFF PASS for the tile and the top, and ``signoff run --release`` gives SIGNOFF PASS at both levels (tile 28, top 30 checks passed; hold +4.6 ps at FF); the views and figures in this manual come from that layout unless a figure names another commit.
+Two items are open.
+The plan's split of the clock insertion between the levels: the top's flip-flops reach 522.0 ps at SS against the plan's 300 ps, and the top's own skew is 79.1 ps at SS and 80.6 ps at FF against 50 ps, while the specification's 600 ps and 100 ps hold.
+The pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers, all on those pins); the chip's own drc with the SRAMs' layout decides them.
 The README lists each open item with its figure and cause.

@@ -159,3 +159,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0 (router); sign-off's drc passes
      - 94,565 die, 247,127 cells placed with the tiles
+   * - release
+     - e1129b8
+     - both levels
+     - layout of 6179b9b, every stage's stamp kept; ``make signoff`` from a clean checkout in 6,929 s: both levels SIGNOFF PASS, every own check passes but the plan's clock split (pending); ``--release`` SIGNOFF PASS at both levels (tile 28, top 30 passed); pair drc open under its 'tool:' row (5,501 M4.W.3 markers, all on the SRAMs' pins)
+     - +44.6 (sign-off, ``func`` and ``shift`` at SS, TT, FF); tile +155.1
+     - 0
+     - +4.6 (sign-off, FF); tile +10.9
+     - 0
+     - 0 (router); sign-off's drc passes at both levels
+     - 94,565 die, 247,127 cells placed with the tiles
