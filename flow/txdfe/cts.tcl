@@ -364,8 +364,9 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 
 # legal placement
+# no optimize_mirroring: it takes nets of equal length in the order of their addresses in memory, so four runs of
+# this stage on one repaired top mirrored 7,649, 7,652, 7,654 and 7,655 cells and wrote four different databases
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

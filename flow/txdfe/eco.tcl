@@ -206,6 +206,26 @@ detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.l
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
+
+# nets at any marker that the router left lose their wires and are routed once more, and a marker after that
+# stops the stage: one rebuild of the top by this stage held one marker from pass 34 to pass 50 and was clean
+# only at pass 51, where the router's last pass would have left it in the database
+source $::env(TXDFE_ROOT)/flow/route_markers.tcl
+set markers [read_route_markers $reports/eco_drc.rpt]
+puts "eco: [llength $markers] markers after detailed routing"
+if {[llength $markers] > 0} {
+  set nets [marker_nets $block $markers]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [llength $nets] nets at the markers routed again"
+  detailed_route -output_drc $reports/eco_drc_again.rpt -output_maze $reports/eco_maze_again.log -verbose 1
+  set markers [read_route_markers $reports/eco_drc_again.rpt]
+  if {[llength $markers] > 0 || ![design_is_routed]} {
+    error "eco: [llength $markers] markers remain after the nets at them were routed again"
+  }
+}
 global_connect
 
 # the database is written before the extraction below, because extract_parasitics drops the router's patches,

@@ -220,8 +220,8 @@ for {set chain 0} {$chain < $segments} {incr chain} {
 stitch $segments [serpentine [lmap entry $fabric {lindex $entry 0}]] ""
 
 # legal placement
+# no optimize_mirroring, which differs from build to build (flow/txdfe/cts.tcl)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db $::env(STAGE_OUTPUT)

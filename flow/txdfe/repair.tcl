@@ -29,8 +29,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
 # legal placement, and supplies for the new buffers
+# no optimize_mirroring, which differs from build to build (flow/txdfe/cts.tcl)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -84,8 +84,8 @@ foreach group [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half en
 }
 
 # legal placement
+# no optimize_mirroring, which differs from build to build (flow/txdfe/cts.tcl)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db $::env(STAGE_OUTPUT)
