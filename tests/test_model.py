@@ -119,3 +119,43 @@ def test_latency_with_start_level_one():
 
 def test_latency_with_start_level_three():
     assert first_change(loaded_model(level=3), 20) == 34
+
+
+# resets
+
+def test_core_reset_returns_the_banks_to_bank_0_and_keeps_the_tables():
+    model = Txdfe(2)
+    accesses = []
+    # bank 1 gets gain +1, made active, then bank 0 gets gain -1, as the shadow
+    for gi in (1024, -1024):
+        for tile in range(8):
+            for tap in range(2):
+                for entry in range(16):
+                    accesses.append(Access(True, gain_address(tile, tap, entry), gain_word(gi if tap == 0 else 0, 0)))
+        if gi > 0:
+            accesses.append(Access(True, 0x10, 0xFF))
+    for tile in range(8):
+        for rail in range(2):
+            for entry in range(32):
+                accesses.append(Access(True, level_address(tile, rail, entry), 0))
+    assert all(resp == 0 for resp, _ in model.preload(accesses))
+    assert model.execute(Access(False, 0xC)) == (0, 0xFF00)
+
+    def code_of(beat_edge, edges=40):
+        """I code of chain 0 for a beat of I = 16384 alone, offered at beat_edge."""
+        codes = []
+        for edge in range(edges):
+            valid = edge == beat_edge
+            outputs, _ = model.step(Inputs(valid, 0x4000 if valid else 0, valid, 0xFF))
+            codes.append(outputs.dac & 0x1F)
+        changed = [code for code in codes if code != 16]
+        return changed[0] if changed else None
+
+    assert code_of(10) == 20
+
+    # core reset alone, then the release
+    for _ in range(4):
+        model.step(Inputs(reset=1))
+    assert code_of(10) == 12
+    assert model.execute(Access(False, 0xC)) == (0, 0)
+    assert model.gains[0][1][0][0] == (1024, 0)
