@@ -194,6 +194,8 @@ The full behaviour is specified in Flagstone-TXDFE interface, section Resets.
        The first transfer after the release is accepted in its address phase and completes with wait states.
 
 The macro takes ``ahb_hresetn`` directly as the fabric domain's synchronous reset, because a synchronizer would make the slave miss the first transfer after the release.
+A core reset also clears the SYNC register, and a fabric reset leaves it unchanged.
+In a pair firmware must therefore write ``delay`` 1 into the west instance's SYNC again after each core reset of that instance, before any transmit enable rises (see Abutment).
 In ``test_mode`` both reset synchronizers are bypassed and the reset pins act directly.
 
 Port budgets
@@ -337,7 +339,7 @@ IDLE and BUSY transfers get a zero-wait OKAY.
    * - ``0x0004``
      - CONFIG
      - RO
-     - number of memory taps ``TAPS``
+     - number of memory taps ``TAPS`` and revision (0 in release 1.0, 1 from release 1.1)
    * - ``0x0008``
      - STREAM
      - RW
@@ -358,6 +360,10 @@ IDLE and BUSY transfers get a zero-wait OKAY.
      - CAPTURE_TIME
      - RO
      - timestamp of the first captured sample
+   * - ``0x001C``
+     - SYNC
+     - RW
+     - ``delay``, which selects the sync stage used inside the macro (revision 1)
    * - ``0x1000`` to ``0x17FC``
      - GAIN
      - WO
@@ -374,6 +380,7 @@ IDLE and BUSY transfers get a zero-wait OKAY.
 An access that ends with ERROR takes the usual two cycles and has no effect.
 ERROR is returned for a transfer size other than word, for any access while the core domain is in reset, for an unmapped address or an access of the wrong direction, for a gain write or a new swap command while a swap is pending, and for a capture write other than a disarm, or a capture memory read, while a capture is armed or running.
 A cancel or disarm with nothing waiting for the frame strobe, including one in the cycle in which the strobe is seen, also ends with ERROR.
+A SYNC write ends with ERROR while a strobe-triggered swap or capture waits for its strobe.
 The fields, reset values and complete ERROR cases are given in Flagstone-TXDFE interface, sections Register map and ERROR responses.
 
 Scan
@@ -507,12 +514,40 @@ The SRAMs have no layout in the kit and are empty cells in the hand-off GDS; sig
 The chip's own drc, with the SRAMs' real layout merged, decides these shapes; the rest of the pair's drawn windows are free of markers beyond those that stock blocks also show.
 The deck reads a fifth of the pair's 10 um windows, drawn by sign-off, so the seam is checked only where a drawn window falls on it.
 
-The sync bus is registered once in each macro (``sync_out`` is ``sync_in`` delayed by one ``core_clk`` cycle), so the east instance sees the bus one core cycle after the west instance.
-Its frame strobe, timestamps and transmit enables lag by one cycle, and so do the bank swaps and captures triggered by the strobe and the DAC codes that the transmit enables apply to.
-A transmit enable taken by the west instance at edge t applies to its codes from edge t + 3 and to those of the east instance from edge t + 4, and a strobe-triggered swap uses the new bank from edge t + 10 in the west and t + 11 in the east.
-A capture triggered by the same strobe has the same CAPTURE_TIME in both instances, but the east instance took its first sample one core cycle later.
-Firmware that aligns the two radios by timestamp must therefore add one core cycle for the east instance.
-The cycle-level timing is specified in Flagstone-TXDFE interface, sections Sync bus, Transmit enable timing, Tables and bank swap, and Capture.
+The sync bus is registered once in each macro (``sync_out`` is ``sync_in`` delayed by one ``core_clk`` cycle), so the east instance's sync register takes each bus value one core cycle after the west instance's.
+From revision 1 (release 1.1) each macro also has a second sync stage one cycle behind its sync register, and bit 0 of its SYNC register (``delay``) selects which of the two drives the transmit enables, frame strobe and timestamp inside the macro.
+``sync_out`` is always the sync register.
+The pair is aligned by the settings below, which firmware writes after every core reset of each instance, the west one before any transmit enable rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Instance
+     - ``delay``
+     - Bus used inside the macro
+   * - west
+     - 1
+     - second stage, which takes the value of the west sync register one edge later
+   * - east
+     - 0
+     - sync register, which takes the west instance's ``sync_out``
+
+A bus value driven on the west ``sync_in`` pins before edge t is taken by the west sync register at t and used inside both instances from edge t + 1, in the west from the second stage and in the east from its sync register, which takes it at t + 1.
+Counted from the west sync register's edge t, the transmit enables apply to the DAC codes of both instances from edge t + 4.
+A strobe-triggered swap exchanges the banks of both at t + 4, and their first codes from the new bank leave at t + 11.
+A strobe-triggered capture takes its first sample from the code that leaves at t + 6 in both instances, and both hold the same CAPTURE_TIME.
+
+A core reset clears ``delay``, and no status shows it, so after a core reset of the west instance alone the pair is a cycle apart until firmware writes the west SYNC again.
+A SYNC write ends with ERROR while a strobe-triggered swap or capture waits for its strobe in that instance, because the change from 1 to 0 skips one bus value and a skipped strobe would leave one instance waiting while the other goes ahead.
+Firmware therefore writes SYNC while no strobe-triggered swap or capture waits.
+A change from 0 to 1 while transmit enables are high repeats one bus value inside the west instance, as Flagstone-TXDFE interface, section Changing the delay, gives.
+
+Without these settings, and in a pair of revision 0 macros, both instances use their sync registers and the east instance acts one core cycle after the west one.
+A transmit enable taken by the west sync register at edge t then applies to the west codes from t + 3 and to the east codes from t + 4, a strobe-triggered swap uses the new bank from t + 10 in the west and t + 11 in the east, and a capture triggered by the same strobe has the same CAPTURE_TIME in both instances, with the east instance's first sample one core cycle later.
+Firmware that aligns two such radios by timestamp must add one core cycle for the east instance.
+
+The cycle-level timing is specified in Flagstone-TXDFE interface, sections Sync bus, Transmit enable timing, Tables and bank swap, Capture and Resets.
 
 Both instances must take ``core_clk`` from the same source.
 The sync path across the seam runs from a register of the west instance to a register of the east instance, and each macro keeps its part of the path within the 468 ps that its sync port budget leaves inside it.

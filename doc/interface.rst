@@ -5,6 +5,8 @@ Flagstone-TXDFE takes one AXI4-Stream beat of eight complex samples per core clo
 Each chain passes through a memory-polynomial predistorter and two fourth-order error-feedback noise shapers, one for each rail.
 Firmware on the AHB-Lite fabric loads the gain and DAC-level tables, exchanges gain banks, and reads back a capture of one chain.
 This document gives what is seen at the ports and in the registers, and is the reference for the testbench and the reference model.
+It describes revision 1 of the macro (release 1.1), which adds the SYNC register and a second sync stage to revision 0 (release 1.0).
+Where revision 0 behaves differently, the text says so.
 Sizes, floorplan and clocking are in the plan.
 
 All cycle counts below are rising edges of ``core_clk`` unless a fabric cycle is named.
@@ -181,15 +183,81 @@ The predistorter and modulator contents present when ``rst_n`` is asserted never
 Transmit enable timing
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The sync register takes ``sync_in`` at edge t.
-A transmit enable taken at edge t applies to the DAC code that leaves the pins at edge t + 3, and to none before.
+A transmit enable used inside the macro from edge u applies to the DAC code that leaves the pins at edge u + 3, and to none before.
+Section Sync bus gives the edge u for each setting of ``delay`` and for a change of it.
 
 Sync bus
 --------
 
-``sync_out`` is ``sync_in`` delayed by one register, so the second macro of a pair sees the bus one cycle later than the first.
-The frame strobe is active in every cycle in which bit 23 of the sync register is 1.
+The sync register takes ``sync_in`` at every edge and drives ``sync_out``, so ``sync_out`` is ``sync_in`` delayed by one register whatever the setting of SYNC.
+A second stage of 24 bits takes the value of the sync register one edge later.
+The transmit enables of the tiles, the frame strobe of the swap and capture logic and the timestamp of the capture all come from one internal sync bus.
+It is the sync register while ``delay`` in the SYNC register is 0 and the second stage while ``delay`` is 1.
+Revision 0 has no second stage, and its internal bus is always the sync register.
+
+A bus value is used inside the macro from edge u when the internal bus carries it in the cycle that begins at edge u.
+A value taken by the sync register at edge t is therefore used from edge t while ``delay`` is 0 and from edge t + 1 while ``delay`` is 1.
+The frame strobe is seen in every cycle in which bit 23 of the internal bus is 1.
+
+The rules of sections Transmit enable timing, Tables and bank swap, and Capture, which count from the edge u, give these latencies for a value that the sync register takes at edge t.
+
+================================================================  ========================  ========================
+Event                                                             ``delay`` 0               ``delay`` 1
+================================================================  ========================  ========================
+value used inside the macro from edge                             t                         t + 1
+transmit enable applies to the codes at the pins from edge        t + 3                     t + 4
+strobe-triggered swap, banks exchanged at edge                    t + 3                     t + 4
+strobe-triggered swap, first code from the new bank at edge       t + 10                    t + 11
+strobe-triggered capture, first captured code at edge             t + 5                     t + 6
+CAPTURE_TIME of that capture                                      timestamp taken at t      timestamp taken at t
+value on ``sync_out`` from edge                                   t                         t
+================================================================  ========================  ========================
+
+The stream, the tables and the latency from a stream beat to its code do not depend on ``delay``.
+In a pair the east instance's sync register takes each value one edge after the west instance's, and the setting given in Flagstone-TXDFE integration notes, section Abutment, makes both instances use it from the same edge.
+
 The sync register is cleared while the core domain is in reset.
+The second stage has no reset and needs none, because it takes the sync register's value at every edge, in reset as well, and only a SYNC write selects it, long after it has refilled (section Resets).
+
+Changing the delay
+^^^^^^^^^^^^^^^^^^
+
+A SYNC write is executed at one edge w, as every register write is (section Control interface), and ``delay`` takes the written value at edge w.
+The internal bus follows the old value of ``delay`` up to the cycle that ends at edge w, and the new value from the cycle that begins at edge w.
+A write that leaves ``delay`` unchanged changes nothing on the internal bus.
+When ``delay`` changes, the internal bus carries these values around edge w, each named by the edge at which the sync register took it.
+
+==========================  ========================  ========================
+Cycle that begins at edge   ``delay`` from 0 to 1     ``delay`` from 1 to 0
+==========================  ========================  ========================
+w - 2                       value of edge w - 2       value of edge w - 3
+w - 1                       value of edge w - 1       value of edge w - 2
+w                           value of edge w - 1       value of edge w
+w + 1                       value of edge w           value of edge w + 1
+==========================  ========================  ========================
+
+A transmit enable edge below is a change between the values that the sync register takes at two successive edges, and it is named by the later edge.
+
+From 0 to 1, the value of edge w - 1 is used in two cycles, and every later value one cycle later than before.
+
+* The codes that leave the pins at edges w + 2 and w + 3 both take the transmit enables of the value of edge w - 1.
+  A transmit enable edge at w - 1 or earlier reaches the pins three edges after it, as before.
+  An edge at w or later reaches them four edges after it, one cycle later than with ``delay`` at 0.
+  A rising enable at w therefore leaves the code at w + 3 idle where ``delay`` 0 would have made it active, and a falling enable at w makes the code at w + 3 active where ``delay`` 0 would have left it idle.
+* A strobe in the value of edge w - 1 is seen in both cycles.
+  The first copy triggers a waiting swap or an armed strobe-triggered capture as usual.
+  The second copy does nothing, because the first copy has already ended the wait and no swap or capture command can be executed between the two copies, since the SYNC write itself is the access executed at edge w.
+  The repeated strobe is therefore not suppressed.
+
+From 1 to 0, the value of edge w - 1 is never used inside the macro, and every later value is used one cycle earlier than before.
+
+* The code that leaves the pins at edge w + 2 takes the transmit enables of the value of edge w - 2, the code at w + 3 those of the value of edge w, and no code takes those of the value of edge w - 1.
+  A transmit enable edge at w - 1 or earlier reaches the pins four edges after it, as before, so an edge at w - 1 reaches them at w + 3.
+  An edge at w or later reaches them three edges after it, one cycle earlier than with ``delay`` at 1.
+  A rising enable at w therefore makes the code at w + 3 active where ``delay`` 1 would have left it idle, and a falling enable at w leaves the code at w + 3 idle where ``delay`` 1 would have made it active.
+  An enable that differs only in the value of edge w - 1 reaches no code.
+* A strobe in the value of edge w - 1 is never seen, and neither is its timestamp.
+  A SYNC write ends with ERROR while a strobe-triggered swap or capture waits for its strobe (section ERROR responses), so a write that is executed leaves nothing in this instance waiting for the skipped strobe.
 
 Tables and bank swap
 --------------------
@@ -202,9 +270,9 @@ Table contents are not cleared by reset and are unknown after power-up.
 A swap command carries an eight-bit tile mask and exchanges the active and shadow banks of every selected tile on the same sample.
 It takes effect either at once or at the next frame strobe.
 A swap is pending from the edge at which its command is executed until the edge at which the banks are exchanged.
-A strobe counts only in a cycle after the swap command was executed.
+A strobe counts only in a cycle after the one in which the swap command was executed, that is from the cycle that begins at the command's edge.
 
-With the strobe taken by the sync register at edge t, the banks are exchanged at edge t + 3, and the first sample that uses the new bank is the one whose code leaves the pins at edge t + 10, for all its taps.
+With the strobe used inside the macro from edge u, the banks are exchanged at edge u + 3, and the first sample that uses the new bank is the one whose code leaves the pins at edge u + 10, for all its taps.
 An immediate swap is exchanged three edges after its command is executed.
 Table writes and swaps travel to the tiles through the same registers, so they take effect in the order in which they were executed.
 
@@ -220,8 +288,9 @@ Firmware selects the chain and the trigger and arms the capture.
 With the immediate trigger the capture starts a few cycles after the arm command is executed.
 With the strobe trigger it starts at the first frame strobe in a cycle after the arm command was executed.
 
-When the strobe is taken by the sync register at edge t, the first captured sample is the one whose DAC code leaves the pins at edge t + 5, and the CAPTURE_TIME register holds the timestamp taken at edge t.
-For an immediate capture the timestamp is the one taken at the edge T for which the first captured sample leaves the pins at edge T + 5.
+When the strobe is used inside the macro from edge u, the first captured sample is the one whose DAC code leaves the pins at edge u + 5, and the CAPTURE_TIME register holds the timestamp of the same bus value.
+For an immediate capture CAPTURE_TIME holds the timestamp used inside from the edge U for which the first captured sample leaves the pins at edge U + 5.
+With ``delay`` at 1 both are the timestamp that the sync register took one edge before u or U.
 When the last word is written the capture is done.
 A capture can be disarmed while it waits for its strobe.
 If the strobe is seen in the same cycle in which the disarm is executed, the capture goes ahead and the disarm ends with ERROR.
@@ -234,6 +303,10 @@ Control interface
 
 The control interface is an AHB-Lite slave with a 16-bit byte address and 32-bit data.
 Every access is passed to the core domain through one request and acknowledge handshake, so the slave holds ``ahb_hreadyout`` low until the core side has executed the access.
+The core side executes each access at one core edge, and the cycle that ends at that edge is the cycle in which the access is executed.
+A write changes its registers at that edge, and a read returns the values that the registers hold in that cycle.
+Whether an access ends with ERROR is decided on the state in that cycle.
+The edge is not visible at the ports, and it falls inside the wait states of the transfer, while ``ahb_hreadyout`` is low.
 IDLE and BUSY transfers get a zero-wait OKAY.
 An access ends with ERROR in the usual two cycles (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high), and an ERROR access changes no register or table.
 Read data is zero for writes and for ERROR responses.
@@ -245,12 +318,13 @@ Register map
 Address                Name          Type  Contents
 =====================  ============  ====  ========================================================
 ``0x0000``             ID            RO    ``0x54584446``
-``0x0004``             CONFIG        RO    bits 1 to 0: ``TAPS``
+``0x0004``             CONFIG        RO    bits 7 to 4: revision, 1 (0 in revision 0), bits 1 to 0: ``TAPS``
 ``0x0008``             STREAM        RW    bits 1 to 0: start level S, 1 to 3, reset value 1; a write of 0 stores 1
 ``0x000C``             STATUS        RW    see below
 ``0x0010``             SWAP          RW    see below
 ``0x0014``             CAPTURE       RW    see below
 ``0x0018``             CAPTURE_TIME  RO    bits 14 to 0: timestamp of the first captured sample
+``0x001C``             SYNC          RW    bit 0: ``delay``, reset value 0
 ``0x1000`` to 0x17FC   GAIN          WO    tile in bits 10 to 8, tap in bits 7 to 6, entry in bits 5 to 2
 ``0x2000`` to 0x27FC   LEVEL         WO    tile in bits 10 to 8, rail in bit 7, entry in bits 6 to 2
 ``0x8000`` to 0xBFFC   CAPTURE_MEM   RO    word w in bits 13 to 2
@@ -261,6 +335,11 @@ A GAIN word holds the gain I in bits 11 to 0 and Q in bits 23 to 12.
 A LEVEL word holds the level error in bits 7 to 0.
 A GAIN address whose tap is ``TAPS`` or more is unmapped.
 The top decodes the tile number and drives only that tile's ``cfg_write``.
+
+CONFIG
+
+The revision in bits 7 to 4 lets firmware tell the two revisions apart.
+A macro of this revision with three taps reads ``0x13``, and one of revision 0 reads ``0x03``, because revision 0 drives bits 31 to 2 with zero.
 
 STATUS
 
@@ -288,6 +367,14 @@ A write with bit 5 high is a disarm, and the other bits are ignored.
 Otherwise bits 2 to 0 select the chain and bit 3 the strobe trigger (1) or the immediate trigger (0), and bit 4 arms the capture.
 A read returns the chain in bits 2 to 0, the trigger in bit 3, armed in bit 4, running in bit 5 and done in bit 6.
 
+SYNC
+
+Bit 0 is ``delay``, which selects the internal sync bus (section Sync bus): the sync register with 0 and the second stage with 1.
+The other bits read 0 and are ignored on writes.
+A read returns ``delay``, and no swap or capture state makes it end with ERROR.
+A write ends with ERROR while a strobe-triggered swap or capture waits for its strobe, whatever value it writes (section ERROR responses).
+In revision 0 the address ``0x001C`` is unmapped.
+
 ERROR responses
 ^^^^^^^^^^^^^^^
 
@@ -302,6 +389,10 @@ An access ends with ERROR, and has no effect, in each of these cases.
 * A CAPTURE write other than a disarm while a capture is armed or running.
 * A disarm while no capture waits for its strobe, including a disarm in the cycle in which the strobe is seen.
 * A CAPTURE_MEM read while a capture is armed or running.
+* A SYNC write while a swap with the strobe trigger waits for its strobe, or a capture with the strobe trigger is armed, and no strobe is seen in the cycle in which the write is executed.
+  This is exactly when a cancel or a disarm in its place would be accepted.
+  A swap or capture that sees its strobe in that cycle no longer waits.
+  An immediate swap, a swap whose strobe has been seen and a running capture need no further strobe and do not make a SYNC write end with ERROR.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -319,6 +410,13 @@ disarm against the frame strobe               the strobe wins, the capture goes 
 table write against a swap                    they reach the tiles through the same registers, in execution order
 underflow set against a W1C clear             the bit stays set
 FIFO start level changed during a run         the run goes on, the new level applies to the next start
+SYNC write against a waiting swap             ERROR while a strobe-triggered swap waits for its strobe, and ``delay`` keeps its value
+SYNC write against a waiting capture          ERROR while a strobe-triggered capture is armed, and ``delay`` keeps its value
+SYNC write against an immediate swap          the write is executed, and the swap goes on unchanged
+SYNC write against a running capture          the write is executed, and the capture goes on unchanged
+SYNC write against the frame strobe           a strobe seen in the write's own cycle triggers a waiting swap or capture, which then no longer waits, so the write is executed
+SYNC write against a strobe at edge w - 1     from 0 to 1 it is seen twice and the second copy does nothing, from 1 to 0 it is never seen (section Changing the delay)
+SYNC write against a transmit enable edge     an edge at w reaches the pins at w + 4 after a change from 0 to 1 and at w + 3 after a change from 1 to 0 (section Changing the delay)
 ============================================  ==============================================================
 
 Resets
@@ -332,13 +430,27 @@ From then until the fourth edge after the release, TREADY is low, the FIFOs are 
 Tables and capture memory keep their contents.
 An AHB access while the core domain is in reset ends with ERROR.
 An access that is pending when the core domain enters reset ends with ERROR, and a table write among them may or may not have been written.
+A SYNC write among them leaves ``delay`` at 0, because the reset clears it.
 After a core reset the core side executes no request until it has seen the request line low, so no request from before the reset is executed afterwards.
 The first stream beat after reset is accepted at the first edge at which TREADY is high.
+
+A core reset clears ``delay`` like every control register, so after it the internal sync bus is the sync register until a SYNC write sets ``delay``.
+The second stage has no reset.
+It takes the sync register's value at every edge, in reset as well, so it holds zero from the third edge after the assertion of ``core_rst_n``, one edge after the sync register is cleared.
+After power-up it holds unknown values until it has refilled, one edge after the sync register has taken a known value.
+It is never selected with stale contents, because ``delay`` reads 0 until a SYNC write is executed, and no write is executed before the fourth edge after the release.
+
+A macro cannot tell which instance of a pair it is, so no reset value of ``delay`` can suit both, and no status shows that a core reset of the west instance has undone the alignment of the pair.
+In a pair the west instance's SYNC must therefore be written again with ``delay`` 1 after each core reset of that instance, before any transmit enable is raised.
+Until then the west instance uses each bus value one cycle before the east instance.
+If transmit enables are already high when the write is executed, the change from 0 to 1 acts on them as given in section Changing the delay.
 
 ``ahb_hresetn`` is the fabric domain's synchronous reset.
 While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the handshake's fabric end is cleared.
 The core side sees the fabric reset through its own synchronizer and clears its end of the handshake.
 An access that was pending when the fabric reset was asserted may or may not have been executed.
+A fabric reset does not change ``delay``.
 The first transfer after the release is accepted in the address phase as usual and completes with wait states once the handshake is idle.
+An access in the first cycle after either reset follows these rules whatever its address, a SYNC access included.
 
 In ``test_mode`` both reset synchronizers are bypassed, so the reset pins act directly.
