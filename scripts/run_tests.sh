@@ -43,8 +43,17 @@ check tile-function verdict PARTIAL signoff/txdfe_tile.toml --only lock,design,b
 check top-function verdict PARTIAL signoff/txdfe.toml --only lock,design,bench,coverage --out $out/txdfe-function
 check top-mutants verdict PARTIAL signoff/txdfe.toml --only mutants --out $out/txdfe-mutants
 
+# the ECO stages' reader of the router's marker report
+check route-markers tclsh tests/route_markers/check.tcl
+
 # no control output unknown after reset
 check reset-sim make reset-sim
+
+# release 1.1, sync alignment: the patched copy with its vectors, its bench and coverage, and the abutted pair
+check sync-align-src make sync-align-src
+check sync-align-model bash -c "cd build/eco/sync_align/src && python3 -m pytest -q tests"
+check sync-align-function verdict PARTIAL signoff/txdfe_sync_align.toml --only lock,design,bench,coverage --out $out/txdfe_sync_align-function
+check sync-align-pair-sim make sync-align-pair-sim
 
 # tile flow through placement, its floorplan and scan targets, its constraints, and a shift through its chains
 check tile-place make tile-place
