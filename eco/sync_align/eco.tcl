@@ -1,0 +1,370 @@
+read_db $::env(STAGE_INPUT)
+source $::env(TXDFE_ROOT)/flow/txdfe/libraries.tcl
+source $::env(TXDFE_ROOT)/flow/txdfe/outline.tcl
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(TXDFE_ROOT)/eco/sync_align/patch.tcl
+source $::env(TXDFE_ROOT)/flow/route_markers.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $::env(STAGE_REPORTS)
+set patch [patch_read $::env(SYNC_ALIGN_PATCH)]
+
+# cells as they stand, to tell the patch's cells from the 1.0 ones
+remove_fillers
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# every signal net's pins as they stand, to find the nets that the patch changes
+proc net_pins {net} {
+  set pins [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]
+  lappend pins {*}[lmap term [$net getBTerms] {$term getName}]
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
+}
+global_route -start_incremental
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# new logic cells
+dict for {name cell} [dict get $patch cells] {
+  set inst [odb::dbInst_create $block [patch_master [dict get $cell type]] sync_align_$name]
+  patch_connect $patch $inst $cell
+}
+puts "eco: [dict size [dict get $patch cells]] logic cells added"
+
+# new registers, as the scan flip-flop of the same drive and flavour under the synthesized name
+# each is clocked from the clock net of the 1.0 register nearest its data source, and later placed beside it
+set registers {}
+set register_names {}
+dict for {name cell} [dict get $patch registers] {
+  set type [dict get $cell type]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $type -> drive flavour]} { error "eco: $name ($type) has no scan equivalent" }
+  set inst [odb::dbInst_create $block [patch_master SDFHx${drive}_ASAP7_75t_$flavour] [patch_instance_name $name]]
+  dict set cell connections [dict remove [dict get $cell connections] CLK]
+  patch_connect $patch $inst $cell
+  [$inst findITerm SE] connect $scan_enable
+  lappend registers $inst
+  dict set register_names [$inst getName] $name
+}
+
+# the rewired pins of 1.0 cells, register inputs and tile pins among them, move to the patch's cones
+set moved {}
+foreach rewire [dict get $patch rewires] {
+  set name [patch_instance_name [dict get $rewire instance]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: [dict get $rewire instance] is not in the database" }
+  set term [$inst findITerm [dict get $rewire pin]]
+  if {$term eq "NULL"} { error "eco: [dict get $rewire instance] has no pin [dict get $rewire pin]" }
+  $term disconnect
+  $term connect [patch_net $patch [dict get $rewire net]]
+  lappend moved $term
+}
+puts "eco: [llength $moved] pins of 1.0 cells moved to the new cones"
+
+# the old cones' cells that nothing reads any more
+puts "eco: [patch_sweep] cells without a load removed"
+
+# the 1.0 register nearest each new register's data input, on the same clock, as its place and clock reference
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc reference_register {inst clock} {
+  global block before
+  set unit [lindex [split [$inst getName] .] 0]
+  set found {}
+  set seen {}
+  set queue [list [[$inst findITerm D] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {[string match SDFH* [[$source getMaster] getName]]} {
+      if {[dict exists $before [$source getName]] && [clock_port $source] eq $clock} {
+        if {[lindex [split [$source getName] .] 0] eq $unit} { return $source }
+        lappend found $source
+      }
+      continue
+    }
+    foreach term [$source getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend queue [$term getNet] }
+    }
+  }
+  if {[llength $found]} { return [lindex $found 0] }
+  error "eco: no 1.0 register on $clock feeds [$inst getName]"
+}
+
+foreach inst $registers {
+  set clock [dict get $patch sources [lindex [dict get $patch registers [dict get $register_names [$inst getName]] connections CLK] 0] port]
+  set reference [reference_register $inst $clock]
+  [$inst findITerm CLK] connect [[$reference findITerm CLK] getNet]
+  lassign [$reference getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "eco: [$inst getName] beside [$reference getName], on clock net [[[$reference findITerm CLK] getNet] getName]"
+}
+
+# logic cells at the mean of the cells that they connect to, repeated so that chains of new cells settle
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || [string match SDFH* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [[$neighbour getMaster] isBlock] || [$neighbour getPlacementStatus] eq "NONE"} continue
+        lassign [$neighbour getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# scan
+# each new register joins a core chain ahead of that chain's top flip-flop nearest to it, on the chain with the
+# fewest top flip-flops among those within reach, so that the chains stay within one flip-flop of each other
+proc scan_next {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$term getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} { return $term }
+    if {$master eq "txdfe_tile" && [string match scan_in* $pin]} { return $term }
+    if {[regexp {^(BUF|HB)} $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set next [scan_next [$out getNet]]
+          if {$next ne ""} { return $next }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set term [scan_next $net]
+    if {$term eq ""} break
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] eq "txdfe_tile"} {
+      set net [[$inst findITerm [string map {scan_in scan_out} [[$term getMTerm] getName]]] getNet]
+      continue
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    if {[llength $flops] > 5000} { error "eco: chain $chain does not end" }
+  }
+  dict set chains $chain $flops
+}
+puts "eco: core chains before, top flip-flops [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]"
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set scan_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+  set shortest [tcl::mathfunc::min {*}[lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]]
+  set best ""
+  set best_distance ""
+  foreach pass {near any} {
+    dict for {chain flops} $chains {
+      if {[llength $flops] != $shortest} continue
+      foreach flop $flops {
+        set d [distance $inst $flop]
+        if {$pass eq "near" && $d > $scan_reach} continue
+        if {$best_distance eq "" || $d < $best_distance} {
+          set best_distance $d
+          set best [list $chain $flop]
+        }
+      }
+    }
+    if {$best ne ""} break
+  }
+  lassign $best chain flop
+  set si [$flop findITerm SI]
+  set previous [$si getNet]
+  $si disconnect
+  [$inst findITerm SI] connect $previous
+  $si connect [[$inst findITerm QN] getNet]
+  set flops [dict get $chains $chain]
+  set at [lsearch -exact $flops $flop]
+  dict set chains $chain [linsert $flops $at $inst]
+  puts "eco: [$inst getName] into chain $chain ahead of [$flop getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
+}
+set lengths [lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]
+puts "eco: core chains after, top flip-flops $lengths"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  error "eco: the core chains differ by more than one flip-flop"
+}
+
+# legal placement, with every 1.0 cell held where it is
+proc legalize_new {} {
+  global block before
+  set locked {}
+  set new 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr new
+    }
+  }
+  puts "eco: $new new or resized cells legalized"
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+legalize_new
+global_connect
+check_placement -verbose
+
+# timing on the global routes of the changed nets, with the SDC read once they are estimated (see the 1.0 ECO
+# stage, flow/txdfe/eco.tcl, for why the SDC comes last)
+global_route -end_incremental -congestion_report_file $reports/sync_align_congestion.rpt
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(TXDFE_ROOT)/constraints/txdfe_func.sdc
+set_propagated_clock [all_clocks]
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+set_input_delay {*}[at_mean_arrival clk_core] 0 $test_inputs
+set_false_path -setup -from $test_inputs
+
+# the patch's endpoints: the new registers' data and scan inputs, the moved register inputs and tile pins, and
+# the scan inputs that now follow a new register
+set endpoints {}
+foreach inst $registers {
+  foreach pin {D SI} { lappend endpoints [get_pins "[$inst getName]/$pin"] }
+  foreach term [[[$inst findITerm QN] getNet] getITerms] {
+    if {[[$term getMTerm] getName] eq "SI"} { lappend endpoints [get_pins "[[$term getInst] getName]/SI"] }
+  }
+}
+foreach term $moved {
+  lappend endpoints [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+}
+set endpoints [lsort -unique $endpoints]
+sta::redirect_file_begin $reports/sync_align_before.rpt
+report_checks -path_delay min -scenes fast -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
+report_checks -path_delay max -scenes slow -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
+sta::redirect_file_end
+
+# hold at the patch's endpoints to 15 ps beyond the SDC's uncertainty, as in the 1.0 ECO stage, one buffer in
+# front of each short endpoint a round
+set hold_margin 15
+set added 0
+for {set round 1} {$round <= 6} {incr round} {
+  set short {}
+  foreach pin $endpoints {
+    set path [find_timing_paths -path_delay min -scenes fast -to $pin -slack_max $hold_margin]
+    if {[llength $path]} { lappend short [list $pin [get_property [lindex $path 0] slack]] }
+  }
+  if {![llength $short]} break
+  global_route -start_incremental
+  foreach entry $short {
+    lassign $entry pin slack
+    set iterm [sta::sta_to_db_pin $pin]
+    set location [[$iterm getInst] getLocation]
+    incr added
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name sync_align_hold_$added \
+      -net_name sync_align_hold_${added}_net -location [list [ord::dbu_to_microns [lindex $location 0]] \
+      [ord::dbu_to_microns [lindex $location 1]]]
+    puts "eco: hold round $round, [get_full_name $pin] at [format %.1f $slack] ps, sync_align_hold_$added"
+  }
+  legalize_new
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+puts "eco: $added hold buffers"
+
+sta::redirect_file_begin $reports/sync_align_repaired.rpt
+report_checks -path_delay min -scenes fast -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
+report_checks -path_delay max -scenes slow -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
+sta::redirect_file_end
+
+# routing of the changed nets alone, every other wire kept
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed_nets
+}
+puts "eco: $changed_nets nets routed again"
+detailed_route -output_drc $reports/sync_align_drc.rpt -output_maze $reports/sync_align_maze.log -verbose 1
+
+# nets at any marker that the router left lose their wires and are routed once more, and a marker after that
+# stops the stage, as in the 1.0 ECO stage
+set markers [read_route_markers $reports/sync_align_drc.rpt]
+puts "eco: [llength $markers] markers after detailed routing"
+if {[llength $markers] > 0} {
+  set nets [marker_nets $block $markers]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [llength $nets] nets at the markers routed again"
+  detailed_route -output_drc $reports/sync_align_drc_again.rpt -output_maze $reports/sync_align_maze_again.log -verbose 1
+  set markers [read_route_markers $reports/sync_align_drc_again.rpt]
+}
+if {[llength $markers] > 0 || ![design_is_routed]} {
+  error "eco: [llength $markers] markers remain after the nets at them were routed again"
+}
+global_connect
+write_db $::env(STAGE_OUTPUT)
+
+# the result on extracted wires, with nets named apart from instances, as in the 1.0 ECO stage
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $reports/sync_align_after.spef
+foreach corner {slow fast} { read_spef -corner $corner $reports/sync_align_after.spef }
+sta::redirect_file_begin $reports/sync_align_after.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -scenes fast -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
+report_checks -path_delay max -scenes slow -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
+sta::redirect_file_end

@@ -1,0 +1,69 @@
+Sync alignment ECO: the patch and a trial on the routed 1.0 top
+================================================================
+
+Release 1.1 adds the SYNC register and a second sync stage (Flagstone-TXDFE interface, sections Sync bus and Changing the delay) as an ECO on the routed top.
+The RTL change is ``eco/sync_align/10-rtl.patch``, applied to a copy by ``make sync-align-src``.
+This record covers the patch that the ECO stage applies and one trial of the stage on the routed top of the build of commit 6179b9b, the release 1.0 layout.
+The stage has not yet run on the release 1.0.1 layout, and the ECO has no sign-off yet.
+
+The patch
+---------
+
+``eco/sync_align/cones.py`` compares the 1.0 top's synthesis with the patched top's, synthesized with the same settings (``eco/sync_align/config.mk``), and writes the patch as rewires of 1.0 cell pins and new cells.
+Its first form copied the whole fan-in cone of every endpoint whose cone differed in structure; each step below was judged by the size of the patch on the same two netlists.
+
+=====================================================================  ==================  =========
+Endpoint and cone comparison                                           Changed endpoints   New cells
+=====================================================================  ==================  =========
+structure with each cell's drive and threshold flavour                 732                 3,241
+logic function of each cell only, buffers passed through               288                 830
+like inputs of AND, OR and AOI-type cells taken in any order            210                 695
+each endpoint that differs in structure proved different by SAT        108                 225
+both cones walked down together, 1.0 cell inputs rewired where they    108                 187
+part (54 rewires)
+nets equal on random patterns taken from the 1.0 netlist, each         108                 168
+pair proved (53 rewires)
+=====================================================================  ==================  =========
+
+Synthesis picks drive and threshold flavour afresh in each run (one reset cone went from ``INVx1_ASAP7_75t_SL`` to ``_R``), and swaps like inputs (an ``OR3`` with the request register on pin A in one netlist and on pin C in the other), so neither may count as a change.
+Of the 160 endpoints whose cones differ in structure, the proofs find 58 different in function; with the 50 inputs of the 25 new flip-flops that makes 108.
+The 58 are those that the specification changes: the eight tiles' ``tx_enable`` pins, the swap and capture state that the frame strobe starts (``swap_waiting``, ``swap_travel[0]``, ``cfg_swap[7:0]``, ``capture_armed``, ``capture_running``, ``capture_count``, ``capture_enable``), ``capture_time[14:0]``, which takes the timestamp, and ``response_data[0]``, ``response_data[4]`` and ``response_error`` for the SYNC register, the revision and the new ERROR case.
+
+Two other forms were tried and left out, because they gave more cells:
+
+- the patched synthesis with the sync bus module kept whole (``SYNTH_KEEP_MODULES``), so that the multiplexer stays apart from the logic that reads the bus: 222 new cells, because the logic behind the module's outputs was mapped afresh;
+- for an endpoint copied whole, a select net of its new cone under one value of which the old function holds, found by proof, and the other branch mapped by Yosys and ABC with that net forced: 256 cells.
+
+Most of the 168 cells rebuild the read-back and ERROR decode of the control unit (``response_data[0]`` 38, ``response_error`` 36 and ``response_data[4]`` 29 cells in their cones, some shared) and the capture control, where synthesis merged the bus multiplexer into the logic that reads it.
+
+The tool proves the patched 1.0 netlist equal to the patched synthesis at each of the 108 endpoints that the patch reaches before it writes the patch.
+With one rewire dropped on purpose, that proof failed at ``u_control.swap_travel[0]$_SDFF_PN0_/D`` and the tool stopped with status 1.
+
+Trial on the routed 1.0 top
+---------------------------
+
+``eco/sync_align/eco.tcl`` ran on the routed top of 6179b9b (``final.odb``) with the patch above, on four threads beside other runs::
+
+   eco: 168 logic cells added
+   eco: 53 pins of 1.0 cells moved to the new cones
+   eco: 174 cells without a load removed
+   eco: core chains before, top flip-flops 162 162 163 162 162 163 162 163 162 162 163 162 162 163 162 163
+   eco: core chains after, top flip-flops 164 164 164 164 164 164 164 164 164 164 164 164 164 164 164 163
+   eco: 14 hold buffers
+   eco: 386 nets routed again
+   eco: 0 markers after detailed routing
+
+Each second-stage flip-flop was placed beside its sync register and clocked from that register's leaf net (``clknet_2_2_0_clock_south_tap_1`` and ``clknet_2_3_0_clock_south_tap_1``), and ``sync_delay`` beside ``u_control.table_data[9]`` on ``clknet_leaf_1_clock_north_10``.
+The 25 flip-flops joined 15 of the 16 core chains, at most two a chain, ahead of the nearest top flip-flop of the chains with the fewest; the farthest joined chain 0, 236.7 um from its place.
+The 14 hold buffers went in front of scan inputs; no data input of the second stage was under the 15 ps margin on the global routes.
+Detailed routing of the 386 nets took 1 h 2 min on four threads and ended with no violation.
+On the extracted wires, with ``scan_en`` and ``test_mode`` free as in the stage's repair, the worst setup slack was +44.5 ps at SS and the worst hold slack +2.9 ps at FF.
+
+The trial's script then stopped in its last report, because the script was edited while it ran; its database and reports were written before that.
+``scripts/check_top.tcl``, which holds a placed top to the floorplan targets, passed its floorplan items on the trial database and then stopped on the routed wires, which it does not read; the chain spread is checked by the stage itself since, and it fails when the chains differ by more than one.
+
+Open
+----
+
+- The stage on the release 1.0.1 layout, its sign-off configuration's ``[frozen]`` exceptions and goals, sign-off, the own checks and the hand-off views of 1.1.
+- The patch's 168 logic cells against the change's estimate of 80 to 110 cells in all, which assumed a patch of the multiplexers and a few gates of decode and read-back.
