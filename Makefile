@@ -438,6 +438,12 @@ ir-total:
 	@mkdir -p $(OWN)
 	python3 scripts/ir_total.py $(SIGNOFF_TILE)/report.json $(SIGNOFF_TOP)/report.json $(IR_LIMITS) | tee $(OWN)/ir_total.log
 
+# the top's power by group and by unit, from its sign-off run, for the records
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(OWN)
+	python3 scripts/power_groups.py $(SIGNOFF_TOP)/report.json | tee $(OWN)/power_groups.log
+
 # utilization, channels and SLVT share of the routed levels
 TILE_DB ?= $(TILE)/final.odb
 TOP_DB ?= $(TOP)/final.odb

@@ -107,3 +107,45 @@ The second review covered the plan and Flagstone-TXDFE interface as changed by t
      - minor
      - The active bank of each tile can be read in STATUS. A cancel with no swap waiting ends with ERROR, and the strobe wins when both come in the same cycle.
      - ``test=swap``, ``test=collide``
+
+Review of the sync alignment change (release 1.1)
+-------------------------------------------------
+
+The change of release 1.1 (Flagstone-TXDFE interface, sections Sync bus and Changing the delay) was reviewed the same way before its specification was written.
+With the west ``delay`` at 1 and the east at 0, a value on the west ``sync_in`` before edge t is used inside both instances from edge t + 1.
+The ``test=`` runs below are those of the release 1.1 bench, which ``make sync-align-src`` applies to a copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Each tile's ``tx_enable`` pin is driven by the sync bus directly, with no top register between. An ECO that copies the fan-in cones of changed registers only moves swap and capture to the second stage and leaves the eight tile pins on the sync register, so with the west ``delay`` at 1 a transmit enable reaches the west DAC pins at t + 3 and the east at t + 4.
+     - serious
+     - The ECO patch treats every input pin of a tile as an endpoint, like a register input. The patch tool finds the eight ``tx_enable`` pins changed by proof and moves them to the multiplexed bus.
+     - ``test=sync`` (transmit enable at t + 4 with ``delay`` 1); ``make sync-align-pair-sim``, in CI (one enable edge on the same core edge in both instances, and one edge apart with both at 0); the patch of the trial ECO (``runs/eco_sync_align.rst``)
+   * - E2
+     - Firmware sets the west SYNC to 1 and then pulses the west ``core_rst_n`` alone. ``delay`` returns to 0, and from the fourth edge after the release the west instance uses its sync register again while the east keeps 0, so codes and swaps are a cycle apart with no status showing it. No reset value helps, since a macro cannot tell which instance it is.
+     - serious
+     - The specification (Resets) and the integration notes (Abutment, Resets) state that the west SYNC is written with 1 again after each core reset of that instance, before any transmit enable rises.
+     - ``test=core_reset`` (a core reset alone in mid-traffic with ``delay`` 1, t + 3 after it, the rewrite, then t + 4 again)
+   * - E3
+     - A strobe-triggered swap waits in both instances, and firmware writes the west SYNC to 0 so that the only strobe falls in the one bus value that the change skips. The west instance never sees it and its swap stays pending, with gain writes ending in ERROR, while the east exchanges banks three edges later. A repeated strobe (0 to 1) changes nothing, since the first copy ends the wait.
+     - minor
+     - A SYNC write ends with ERROR while a strobe-triggered swap or capture waits for its strobe, unless the strobe is seen in the write's own cycle. The repeated strobe is not suppressed.
+     - ``test=sync`` (refused writes while a swap waits and while a capture is armed, in both directions, ``delay`` kept; accepted writes with the strobe in their own cycle; both switching directions edge for edge); ``test=errors,short_reset``
+   * - E4
+     - The core chains hold 2,095 or 2,096 flip-flops, and the project's scan check allows a spread of one. Putting the 25 new flip-flops in one chain gives 2,121, fails the check and adds 25 shift cycles to every pattern, and a chain that takes both the north SYNC flip-flop and the south second stage crosses the tile row.
+     - minor
+     - The ECO stage puts each new flip-flop into the chain with the fewest top flip-flops, ahead of that chain's flip-flop nearest to it, and fails if the chains differ by more than one.
+     - the trial ECO on the release 1.0 layout: the top flip-flops of the 16 core chains went from 162 or 163 to 163 or 164 (``runs/eco_sync_align.rst``); the scan shift simulation of the ECO database is not yet run
+   * - E5
+     - ASAP7 has no flip-flop with a synchronous clear, so a cleared second stage needs 24 gates, and each short path into it needs hold buffers: about 103 cells against the 60 to 90 first estimated.
+     - minor
+     - The second stage has no reset: ``delay`` is 0 from reset until firmware writes SYNC, and the stage has refilled long before. The estimate becomes 80 to 110 cells.
+     - ``make reset-sim`` on the patched RTL (no control output unknown after reset); the trial ECO added 168 logic cells, 25 flip-flops and 14 hold buffers, over the estimate, because the patch rebuilds read-back and capture logic that synthesis merged with the multiplexer (``runs/eco_sync_align.rst``)
