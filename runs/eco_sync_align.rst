@@ -42,7 +42,8 @@ With one rewire dropped on purpose, that proof failed at ``u_control.swap_travel
 Trial on the routed 1.0 top
 ---------------------------
 
-``eco/sync_align/eco.tcl`` ran on the routed top of 6179b9b (``final.odb``) with the patch above, on four threads beside other runs::
+An earlier working copy of ``eco/sync_align/eco.tcl`` ran on the routed top of 6179b9b (``final.odb``) with the patch above, on four threads beside other runs.
+That copy listed some scan inputs twice among the patch's endpoints, so its first hold round put two buffers in front of each of three scan inputs, and it had no check of the chain spread; commit 453c196 lists each endpoint once and fails on a spread over one::
 
    eco: 168 logic cells added
    eco: 53 pins of 1.0 cells moved to the new cones

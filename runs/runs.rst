@@ -169,3 +169,33 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0 (router); sign-off's drc passes at both levels
      - 94,565 die, 247,127 cells placed with the tiles
+   * - rebuild_repeat
+     - 380b551
+     - top
+     - synthesis to tree stage again in a second build folder: every database equal byte for byte up to repair, the tree stage's differs (``optimize_mirroring`` 7,649 against 7,650 cells; four more runs 7,649 to 7,655)
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - as in top_rebuild
+   * - rebuild_repeat (release 1.0.1)
+     - 6d9f781
+     - both levels
+     - ``make signoff`` from an empty build folder, 18,559 s: tile SIGNOFF PASS (28); top SIGNOFF FAIL on record alone (29 passed, setup +9.1 ps, hold +6.2 ps); ECO route clean; skew 112.5 ps at SS against 100 ps; not released
+     - tile +161.3 (sign-off)
+     - 0
+     - tile +4.2 (sign-off, FF)
+     - 0
+     - 0 (tile router and sign-off)
+     - tile 7,534.7 die
+   * - eco_sync_align (trial)
+     - working copy before 453c196
+     - top
+     - the sync alignment patch (168 logic cells, 25 flip-flops, 53 rewires) on the routed top of 6179b9b: 14 hold buffers, 174 cells removed, 386 nets routed again with no violation; no sign-off
+     - +44.5 (extracted, SS)
+     - 0
+     - +2.9 (extracted, FF, scan inputs free)
+     - 0
+     - 0 (router)
+     - 94,565 die

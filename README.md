@@ -9,7 +9,11 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 
 ![The macro routed: eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
-**Status: release 1.0 is commit e1129b8.** At that commit `make signoff`, run from a clean checkout on this machine, gives SIGNOFF PASS for `txdfe_tile` (27 passed) and `txdfe` (29 passed), and every own check passes but the plan's split of the clock insertion between the levels (a row of `signoff/pending`); it took 1 h 55 min 29 s (6,929 s), with every stage's stamp kept from the build of commit 6179b9b (`runs/release.rst`).
+**Status.** Release 1.0.1 is the flow of commit 6d9f781, which removes the command found to make two builds of a commit differ (`optimize_mirroring`, whose result depended on addresses in memory) and makes the top's ECO route fail safe (`runs/rebuild_repeat.rst`); the RTL is that of release 1.0. A clean `make signoff` of 6d9f781 from an empty build folder (18,559 s, status 1) gave the tile SIGNOFF PASS (28 passed, setup +161.3 ps, hold +4.2 ps, 2.972 mW), but the top fails sign-off's record check alone (29 passed; setup +9.1 ps at SS against the recorded +44.6 ps, hold +6.2 ps, 79.04 mW), and the project's clock check finds skew 112.5 ps at SS against the specification's 100 ps (insertion 565.0 ps against 600 ps); flat timing, Liberty agreement (0.38 ps), drop of both levels (2.049% and 1.689%), level figures, scan shift, reset simulation, hand-off check and pair timing pass (`runs/rebuild_repeat.rst`). Release 1.0.1 is therefore not signed off, it is not tagged, and a second rebuild to show that it repeats has not been run; release 1.0 (e1129b8) stays the released layout.
+Release 1.1, the sync alignment of the abutted pair, is in progress: its specification, RTL patch, model, bench and two-macro simulation are done and run in CI, and its ECO tools ran once on the release 1.0 layout as a trial (`runs/eco_sync_align.rst`); the ECO on the release 1.0.1 layout, its sign-off and its hand-off are open.
+The figures below, and the rest of this section, are those of release 1.0 and name their runs; a rebuild by the 1.0 flow does not repeat that layout exactly, because of the command above.
+
+**Release 1.0 is commit e1129b8.** At that commit `make signoff`, run from a clean checkout on this machine, gives SIGNOFF PASS for `txdfe_tile` (27 passed) and `txdfe` (29 passed), and every own check passes but the plan's split of the clock insertion between the levels (a row of `signoff/pending`); it took 1 h 55 min 29 s (6,929 s), with every stage's stamp kept from the build of commit 6179b9b (`runs/release.rst`).
 `signoff run --release` at e1129b8 gives SIGNOFF PASS at both levels: the tile with 28 checks passed, the top with 30 (setup +44.6 ps and hold +4.6 ps in `func` and `shift` at SS, TT and FF; output hold +37.0 ps; clock slew 44.1 ps at TT; static drop 1.88%).
 The hand-off views are built and checked from that layout, the Liberty models agree with it within 0.34 ps, and two abutted macros are timed across the sync bus.
 Open at the release, each with its figure and cause below: the plan's split of the clock insertion (the specification's 600 ps and 100 ps hold), and the pair's drc, which judges the capture SRAMs' abstract pins (a 'tool:' row, with the project's own check standing in).
@@ -60,7 +64,7 @@ Closed, at release 1.0 (commit e1129b8, on the layout of 6179b9b):
 Open at release 1.0 (each is a row of `signoff/pending` or a weakness found by reasoning, with its figure and cause):
 - the plan's split of the clock budget: the top's flip-flops reach 522.0 ps at SS against 300 ps for the trunk and top trees, because they are balanced to the tiles' flip-flops, which sit behind clock pins at about 260 ps, and the top's own skew is 79.1 ps at SS and 80.6 ps at FF against 50 ps (the specification's 600 ps and 100 ps hold; `make clock-insertion`, e1129b8);
 - the pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract: 5,501 M4.W.3 markers in 386 of 1,926 windows, all on the SRAMs' 96 nm M4 supply pins (`make pair-drc` and `make pair-abstract` at e1129b8, on the hand-off views of 6179b9b; the own check fails on a marker anywhere else); naming the SRAMs as macros in the pair's configuration did not change it, so the row starts with 'tool:';
-- one surviving mutant of the top (the reset value of the broadcast swap register's bit 0): read from the RTL, it makes tile 0 flip its active bank two edges after every release of the core reset, before any table write can reach the tile, so the tile's two banks only trade their numbers, and no input was found that tells the two apart;
+- one surviving mutant of the top (the reset value of the broadcast swap register's bit 0), which no input can tell apart: in the mutant tile 0 exchanges its banks once after every release of the core reset, before any gain write can reach it, and the first reset after power-up does so too, so tile 0's two banks only trade their names for good, while STATUS reports the control unit's own copy of the active bank. A bench case built for it (different gains in tile 0's two banks, bank 1 active, a core reset alone, then traffic) passed on the mutant with 0 mismatches over 5,024 DAC words, as did `test=core_reset` with the mutant's random register start; only tables loaded before the first reset, which the specification leaves undefined, would show it. The top's mutants stay at 29 of 30 (sign-off's mutants check at commit 380b551; 29 of 30 on the release 1.1 bench too, commit 039440f);
 - the reset synchronizers' stages and the handshake synchronizers' first stages are not scanned (ASAP7 has no scan flip-flop with an asynchronous clear).
 
 Hand-off, from `make signoff` at e1129b8 on the layout of 6179b9b: `make handoff` builds every view and `make handoff-check` passes (and fails, as it must, on its bad pin file); the Liberty models agree within 0.34 ps at SS and 0.33 ps at TT and FF; `make pair-timing` passes and allows the east instance's `core_clk` from 528.7 ps before to 330.8 ps after the west one's. `make ir-east` gives the east instance 1.986% on VDD (at SRAM 7) and 1.048% on VSS (6179b9b), estimates. `make pair-drc` (9,196 s on 6 workers, e1129b8) leaves drc open under the 'tool:' row, with all 5,501 M4.W.3 markers on the SRAMs' pins (`make pair-abstract`).
@@ -76,6 +80,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it lies.
 - `make signoff` builds both levels to GDS, runs the sign-off command at each level and then the project's own checks (flat timing, clock insertion and skew, Liberty agreement, IR drop of both levels, utilization, channels and SLVT share, scan shift of both levels, reset simulation), and writes its wall time to `build/signoff_time.txt`; it took 1 h 55 min in a clean checkout at e1129b8 with every stage's stamp kept (4 h 18 min on the layout of 294e144, stages included), and exits with status 1 while an own check fails, as the plan's clock split does.
   It then builds and checks the hand-off views (`make handoff handoff-check`) and times the sync bus of two abutted macros (`make pair-timing`).
 - `make pair` and `make pair-drc` build two abutted macros from the hand-off GDS and LEF and run sign-off's drc on them, and `make pair-abstract` checks that every marker of a failed rule lies on the capture SRAMs' abstract pins; `make handoff-sdc` writes the hand-off SDCs alone, which `make flat-timing` reads; `make ir-east` runs sign-off's drop analysis with the bumps over the east instance; `make clock-path` tabulates the latest clock paths of both levels at SS.
+- `make sync-align-src` writes the release 1.1 sources (the 1.0 sources with the patches of `eco/sync_align/`) and their vectors into `build/eco/sync_align/src`, `make sync-align-pair-sim` simulates two abutted macros of release 1.1, and `make sync-align-signoff` runs the ECO from the patched synthesis to GDS and its sign-off (`signoff/txdfe_sync_align.toml`).
 - `build/` holds every result. Make it a link to a folder under `/var/cache` before the first run.
 
 | Folder | Contents |
@@ -87,3 +92,4 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it lies.
 | `flow/`, `scripts/` | synthesis settings, the Tcl stages of each level and the checks |
 | `signoff/`, `designs/` | sign-off configuration and design descriptions |
 | `runs/` | the runs table and the records of runs that decided something |
+| `eco/sync_align/` | release 1.1: the RTL, model and bench changes as patches, the patch tool and the ECO stage |
