@@ -112,6 +112,64 @@ That is 94 cells added (37 logic, 25 flip-flops, 19 crossing buffers, 13 hold bu
 On the global routes, the paths through the patch's endpoints had at least +15.7 ps of hold at FF after the hold buffers and +16.1 ps of setup at SS.
 Detailed routing, sign-off and the own checks of this patch have not run; the stage's start, the release 1.0.1 layout, is itself being rebuilt (``runs/rebuild_repeat.rst``).
 
+The stage on the release 1.0.1 layout
+-------------------------------------
+
+The stage ran on the routed top of the 1.0.1 build (``build/txdfe/final.odb`` 3371b6faabb1..., the layout that ``make signoff`` of 2b452c5 rebuilt byte for byte, ``runs/rebuild_repeat.rst``), with ``make sync-align-gds`` at commit 2b452c5 on eight threads, beside the rebuilds of that commit (2,172 s, its detailed routing included)::
+
+   eco: 37 logic cells added
+   eco: 33 pins of 1.0 cells moved to the new cones
+   eco: 79 cells without a load removed
+   eco: core chains after, top flip-flops 164 164 164 164 164 164 164 164 164 164 164 164 164 164 164 163
+   eco: 19 nets across the tile row buffered
+   eco: 19 hold buffers
+   eco: 188 nets routed again
+   eco: 0 markers after detailed routing
+
+On the stage's extracted wires, with the test inputs free, setup was +4.8 ps at SS and hold -8.7 ps at FF.
+Its sign-off (``signoff run -j 6 signoff/txdfe_sync_align.toml``, 2,347 s) gave SIGNOFF FAIL with 26 checks passed, among them equivalence with the patched synthesis, frozen (ports, pins, pin order, outline and clock tree, the 25 new flip-flops the only changes), drc (3 of 3), lvs, routing, ir, power and the mutants, and five failed:
+
+==============  =====================================================================================
+Check           Failed item
+==============  =====================================================================================
+slack           hold at FF, ``func`` and ``shift``: -8.746 ps at ``u_sync_bus.sync_out[9]/SI`` from
+                ``u_dac_output.dac_code[79]``, 1 of 6,617 endpoints
+clocks          clock slew at TT: 61.904 ps at ``u_sync_bus.delayed[1]/CLK`` against 60 ps, 16 of 2,710
+                pins over
+electrical      slew at SS: 541.7 ps at ``u_sync_bus.delayed[0]/SE`` against 320 ps, 42 pins over (25
+                and 27 at FF and TT)
+goals           nets rerouted 348 against at most 220 (cells added 100 against 110, cells moved 0)
+record          no row for ``txdfe_sync_align`` in runs/signoff.csv yet
+==============  =====================================================================================
+
+Its figures: setup +4.806 ps at SS, hold -8.746 ps at FF, 79.099 mW (79.055 mW in 1.0.1), 8,188 synthesized cells, 304,290 um of signal wire.
+Causes, read from the stage's log and the sign-off's reports:
+
+- The new registers' scan enables were joined to the ``scan_en`` port's own net, which the 1.0 flow buffers into a tree; the port net then reached 25 more pins across the south strip, and all its pins saw the slew.
+- The 24 second-stage registers all went on the two leaf nets of their sync registers (16 on ``clknet_2_2_0_clock_south_tap_1``, which had 17 sinks, and 8 on ``clknet_2_3_0``), which raised that leaf's slew over the limit and its arrival; the sync registers on the same leaf then captured later, and the 1.0 scan path into ``sync_out[9]`` missed hold. The stage's hold repair looked only at the patch's endpoints.
+- Of the 348 nets: 100 new, 88 of 1.0 whose pins changed (the 188 that the stage routed again), 88 more of 1.0 whose wires the router changed around them, and the nets of the 79 removed cells. The goal of 220 counted about two nets for each new cell and no removed cell or neighbour, so it was set too low for this patch, whose multiplexers take over the loads of the 1.0 repeaters across the tile row and remove them.
+
+The stage now joins each new register's scan enable to the buffered scan enable net of the 1.0 flip-flops within 40 um that has the fewest pins, traced through buffers to the ``scan_en`` port, and its clock to the leaf net of the same tap within 40 um with the fewest pins, and holds the scan inputs of the 1.0 flip-flops on those leaves to a margin of 5 ps beside the patch's endpoints at 15 ps.
+Two trials that also held the 1.0 flip-flops' data inputs were stopped: the session, which times the whole top on estimated global-route wires, read the sync registers' inputs from the ``sync_in`` pins 43 to 50 ps short at FF, where sign-off of 1.0.1 found no miss, and the repair put 133 and 158 buffers on them.
+New nets whose loads lie over 20 um from their driver (scan outputs of the new registers into chains up to 240 um away, and multiplexers into the tiles' transmit enable pins) get a ``BUFx12f`` beside the driver for those loads, because such nets read up to 555 ps of slew at SS on the stage's extracted wires.
+The goal on rerouted nets is left at 220 and stays failed until the patch keeps the 1.0 repeaters (a multiplexer ahead of each repeater tree, in place of the moved loads).
+
+That stage ran at the commit that records this (``make sync-align-gds``, 1,517 s on eight threads)::
+
+   eco: 37 logic cells added
+   eco: 33 pins of 1.0 cells moved to the new cones
+   eco: 79 cells without a load removed
+   eco: 19 nets across the tile row buffered
+   eco: 20 long nets buffered
+   eco: 85 endpoints of the patch and 34 of 1.0 flip-flops on its clock leaves
+   eco: 23 hold buffers
+   eco: 218 nets routed again
+   eco: 0 markers after detailed routing
+
+The 24 second-stage registers now share the two leaf nets within reach by their pin counts (9 more on ``clknet_2_2_0_clock_south_tap_1``, which had 17 sinks, and 15 on ``clknet_2_3_0``, which had 12), ``sync_delay`` went on ``clknet_leaf_4_clock_north_10``, and their scan enables on five buffered scan enable nets (1 to 10 new pins each).
+That is 124 cells added, over the goal of 110.
+On the stage's extracted wires, with the test inputs free, setup is +4.8 ps at SS and hold -1.3 ps at FF (``u_reset.tile_rst_n[4]`` into ``u_sync_bus.delayed[1]``), and three pins remain over the 320 ps slew limit at SS, the worst 381.2 ps at ``u_sync_bus.delayed[20]/SI``: its driver is a 1.0 flip-flop (``u_dac_output.dac_code[11]``), whose net the rule above, which takes new nets only, leaves alone.
+
 Open
 ----
 

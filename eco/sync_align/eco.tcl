@@ -25,7 +25,6 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 global_route -start_incremental
-set scan_enable [[$block findBTerm scan_en] getNet]
 
 # new logic cells
 dict for {name cell} [dict get $patch cells] {
@@ -44,7 +43,6 @@ dict for {name cell} [dict get $patch registers] {
   set inst [odb::dbInst_create $block [patch_master SDFHx${drive}_ASAP7_75t_$flavour] [patch_instance_name $name]]
   dict set cell connections [dict remove [dict get $cell connections] CLK]
   patch_connect $patch $inst $cell
-  [$inst findITerm SE] connect $scan_enable
   lappend registers $inst
   dict set register_names [$inst getName] $name
 }
@@ -116,14 +114,79 @@ proc reference_register {inst clock} {
   error "eco: no 1.0 register on $clock feeds [$inst getName]"
 }
 
+# the clock tap above a leaf net: the first buffer upstream that the tree builder did not add
+proc clock_tap {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set source [$driver getInst]
+    if {![string match clkbuf_* [$source getName]]} { return [$source getName] }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+# whether a net is the scan enable port's, directly or through buffers alone
+proc from_scan_enable {net} {
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] { if {[$port getName] eq "scan_en"} { return 1 } }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set source [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} { return 0 }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# the nets of one pin of the 1.0 flip-flops within reach of a register, and how many pins each has
+proc nets_near {reference pin reach} {
+  global block before
+  set nets {}
+  lassign [$reference getLocation] x y
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] ix iy
+    if {abs($ix - $x) + abs($iy - $y) > $reach} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] [llength [$net getITerms]] }
+  }
+  return $nets
+}
+
+# each new register stands beside its reference register and is clocked from a leaf net of the reference's tap,
+# and its scan enable comes from a buffered scan enable net of the 1.0 flip-flops there; of the nets within 40 um,
+# each register takes the one with the fewest pins, the new ones counted, because the 24 second-stage registers
+# all on the two leaf nets of their sync registers raised those leaves' clock slew to 61.9 ps at TT (60 ps
+# allowed), and on the port's own scan enable net their SE pins saw 541.7 ps of slew at SS (320 ps allowed), in
+# the first sign-off of this stage on the 1.0.1 top
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set clock_leaves {}
 foreach inst $registers {
   set clock [dict get $patch sources [lindex [dict get $patch registers [dict get $register_names [$inst getName]] connections CLK] 0] port]
   set reference [reference_register $inst $clock]
-  [$inst findITerm CLK] connect [[$reference findITerm CLK] getNet]
+  set tap [clock_tap [[$reference findITerm CLK] getNet]]
+  if {$tap eq ""} { error "eco: no clock tap above [$reference getName]" }
+  foreach pin {CLK SE} {
+    set best ""
+    dict for {name count} [nets_near $reference $pin $reach] {
+      set net [$block findNet $name]
+      if {$pin eq "CLK" && [clock_tap $net] ne $tap} continue
+      if {$pin eq "SE" && ![from_scan_enable $net]} continue
+      if {$best eq "" || $count < $best_count} {
+        set best $net
+        set best_count $count
+      }
+    }
+    if {$best eq ""} { error "eco: no $pin net of the 1.0 flip-flops near [$reference getName]" }
+    [$inst findITerm $pin] connect $best
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  dict set clock_leaves [$leaf getName] $leaf
   lassign [$reference getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  puts "eco: [$inst getName] beside [$reference getName], on clock net [[[$reference findITerm CLK] getNet] getName]"
+  puts "eco: [$inst getName] beside [$reference getName], on clock net [$leaf getName] of $tap, scan enable [[[$inst findITerm SE] getNet] getName]"
 }
 
 # logic cells at the mean of the cells that they connect to, repeated so that chains of new cells settle
@@ -296,6 +359,37 @@ foreach net [$block getNets] {
 }
 puts "eco: $crossing nets across the tile row buffered"
 if {$crossing > 0} { legalize_new }
+
+# long new nets
+# a new register's scan output may run to a chain's flip-flop up to 240 um away, and a multiplexer (AOI22x1) may
+# drive a tile's transmit enable pin across the south strip: in the first sign-off of this stage such nets read up
+# to 555 ps of slew at SS (320 ps allowed), so the loads of a new net that lie over 20 um from its driver get the
+# strongest buffer beside the driver, as the crossing nets above do
+set far [expr {20 * [$block getDbUnitsPerMicron]}]
+set long 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $pins_before [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sync_align_crossing_* [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] x y
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set box [$term getBBox]
+    set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($lx - $x) + abs($ly - $y) > $far} {
+      lappend loads [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  if {![llength $loads]} continue
+  incr long
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -buffer_name sync_align_long_$long \
+    -net_name sync_align_long_${long}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "eco: [$net getName] from [[$driver getInst] getName] to [llength $loads] loads over 20 um away, sync_align_long_$long"
+}
+puts "eco: $long long nets buffered"
+if {$long > 0} { legalize_new }
 global_connect
 check_placement -verbose
 
@@ -324,6 +418,24 @@ foreach term $moved {
   lappend endpoints [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
 set endpoints [lsort -unique $endpoints]
+
+# and the scan inputs of the 1.0 flip-flops on the leaf nets that took new registers, whose clock arrives later
+# with the added load: in the first sign-off of this stage, u_sync_bus.sync_out[9]/SI missed hold by 8.7 ps at FF
+# that way; their own wires are not routed again, so they are held to a margin of 5 ps alone
+# their data inputs are left out: the sync registers' come from the sync_in pins, whose input delay counts from
+# the mean clock arrival on this session's estimated clock wires, and the session read them 43 to 50 ps short at
+# FF where the 1.0 sign-off found no miss, so that the repair put 133 buffers on them in a trial
+set register_set [lmap inst $registers {$inst getName}]
+set leaf_endpoints {}
+dict for {name leaf} $clock_leaves {
+  foreach term [$leaf getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] || [$inst getName] in $register_set} continue
+    if {[$inst findITerm SI] ne "NULL"} { lappend leaf_endpoints [get_pins "[$inst getName]/SI"] }
+  }
+}
+set leaf_endpoints [lsort -unique $leaf_endpoints]
+puts "eco: [llength $endpoints] endpoints of the patch and [llength $leaf_endpoints] of 1.0 flip-flops on its clock leaves"
 sta::redirect_file_begin $reports/sync_align_before.rpt
 report_checks -path_delay min -scenes fast -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
 report_checks -path_delay max -scenes slow -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
@@ -332,12 +444,16 @@ sta::redirect_file_end
 # hold at the patch's endpoints to 15 ps beyond the SDC's uncertainty, as in the 1.0 ECO stage, one buffer in
 # front of each short endpoint a round
 set hold_margin 15
+set leaf_hold_margin 5
 set added 0
 for {set round 1} {$round <= 6} {incr round} {
   set short {}
-  foreach pin $endpoints {
-    set path [find_timing_paths -path_delay min -scenes fast -to $pin -slack_max $hold_margin]
-    if {[llength $path]} { lappend short [list $pin [get_property [lindex $path 0] slack]] }
+  foreach pins [list $endpoints $leaf_endpoints] margin [list $hold_margin $leaf_hold_margin] {
+    foreach pin $pins {
+      if {[lsearch -exact $endpoints $pin] >= 0 && $margin != $hold_margin} continue
+      set path [find_timing_paths -path_delay min -scenes fast -to $pin -slack_max $margin]
+      if {[llength $path]} { lappend short [list $pin [get_property [lindex $path 0] slack]] }
+    }
   }
   if {![llength $short]} break
   global_route -start_incremental
@@ -408,4 +524,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -scenes fast -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
 report_checks -path_delay max -scenes slow -through $endpoints -group_path_count 10 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -violators
 sta::redirect_file_end
