@@ -224,3 +224,73 @@ At commit 2b5a286 the two stages ran from the route database of the rebuilds abo
 - Sign-off of that layout (``signoff run -j 14 signoff/txdfe.toml``): SIGNOFF FAIL on the record check alone, 29 passed (drc 3 of 3 in 900 s, routing, slack 45 of 45, lvs, ir, mutants 2 of 2): ``setup_slack_ns: 0.004855, recorded as 0.044627 (within 0.0222)``; hold +8.363 ps, 79.055 mW, 13,459 timed endpoints.
 
 Open for release 1.0.1: the record figures (setup +4.9 ps against the +44.6 ps of release 1.0, as 6d9f781's +9.1 ps), the own checks on the layout of 2b5a286 (the measured skew among them), and ``make signoff`` of the final commit from an empty build folder, twice, with the GDS and the figures compared.
+
+Sign-off, own checks and records of the layout of 2b5a286
+---------------------------------------------------------
+
+On the layout of the two-stage ECO above (``build/txdfe/final.odb`` 3371b6faabb1..., ``final.gds`` 76b9364ac83e...), with the top's sign-off of 2b5a286 in place, the own checks ran at commit 96c4d50, whose stage inputs are those of 2b5a286 (``make -k own-checks scan-sim-tile scan-sim-top reset-sim``, 1,394 s, then ``make handoff handoff-check pair-timing``):
+
+==================================  ==============================================================
+Check                               Result
+==================================  ==============================================================
+flat timing                         pass: ``func`` setup +4.9 ps at SS, hold +8.4 ps at FF; ``shift``
+                                    setup +552.4 ps, hold +10.6 ps; between the levels setup
+                                    +240.0 ps, hold +14.6 ps
+clock insertion and skew            insertion 522.8 ps at SS (600 ps), 357.6 ps at FF; skew 55.8 ps
+                                    at SS and 56.4 ps at FF (100 ps): pass; the plan's split fails:
+                                    the top's flip-flops at 522.8 ps (SS) and 357.6 ps (FF) against
+                                    300 ps, the top's own skew 50.2 ps (SS) and 53.7 ps (FF) against
+                                    50 ps; tile skew 38.3 and 22.4 ps, between the levels' means 1.2
+                                    and 11.2 ps
+Liberty agreement                   tile 0.37, 0.36 and 0.37 ps, macro 0.36, 0.31 and 0.34 ps at SS,
+                                    TT, FF: pass
+drop of both levels                 2.047% VDD, 1.689% VSS: pass
+levels                              tile 57.3%, SLVT 13.1% and 11.2%, channels 5.994 um, none with
+                                    a cell: pass
+scan shift, reset simulation        tile 2 of 2 chains, top 17 of 17 (2,095 or 2,096 flip-flops a
+                                    core chain, 79 in the fabric chain); reset simulation: pass
+hand-off and pair timing            hand-off check passes (and fails on its bad pin file); pair
+                                    window 516.4 ps before to 303.6 ps after (SS before, FF after)
+==================================  ==============================================================
+
+The balance of the ECO stage took the skew over both levels from 112.5 ps at SS (6d9f781's layout) to 55.8 ps, against 94.0 ps in release 1.0; the top's own skew from 105.8 ps to 50.2 ps.
+The worst setup path at SS is ``u_feeder.read_pointer[1]`` to ``u_feeder.g_chain[7].read_data[24]``, +4.9 ps: the stream feeder's read pointer drives the read multiplexers of all eight chains, and chain 7's lie 0.95 ns of buffered wire away across the top strip (16 repeaters); it is launched at 495.3 ps from the tap ``clock_north_10`` and captured at 433.5 ps behind chain 7's read clock gate, 61.8 ps earlier.
+Release 1.0 had +44.6 ps of setup; where the 39.7 ps went between the two layouts was not traced, and nothing was changed for it.
+
+Record figures: since the layout has moved from release 1.0's, both levels were signed off again with ``--record`` at commit 96c4d50 (``signoff run -j 9 signoff/txdfe.toml --record`` in 1,292 s and ``signoff run -j 4 signoff/txdfe_tile.toml --record`` in 921 s, each with its own ``--out``), and ``runs/signoff.csv`` was committed as 2b452c5: top setup +4.855 ps, hold +8.363 ps, 79.055 mW, 300,481 um of signal wire, 2,547.45 um2 of cells; tile setup +161.29 ps, hold +4.222 ps, 2.9722 mW.
+Both runs gave SIGNOFF PASS (29 and 27 checks passed, record not compared while it is written).
+
+``make signoff`` of 2b452c5 from empty build folders
+----------------------------------------------------
+
+Two clean clones of 2b452c5 under ``/work``, each with ``build`` linked to an empty folder under ``/var/cache``, started ``make signoff`` at 02:25:47 on this machine's 15 cores, side by side, with the trials of the sync alignment ECO beside them.
+
+- The first of them was stopped by the kernel's out-of-memory killer at 03:30 in the top's route stage (the router at 20.1 GB, with the second build's router and a sign-off run beside it); up to the top's tree stage its databases equal those below. It was not run again.
+- The second ran to the end (results below).
+
+The second build against the build of the layout of 2b5a286 above (itself built from an empty build folder on this machine, up to the route stage at 0aea981 and the ECO stages at 2b5a286, with the same stage inputs):
+
+==========================================  ==============================================================
+Output                                      Build of 2b452c5 against the earlier build
+==========================================  ==============================================================
+tile: every stage's database                equal (``final.odb`` 34a4564cd87f...)
+tile: views                                 equal; the three SPEF files differ only in their ``*DATE`` line
+tile: GDS                                   equal as layouts (``strmcmp``); the files differ from byte 18,
+                                            the library's date
+top: synthesis to the route stage           equal at every stage (``route.odb`` adb665c19379...)
+top: ``eco_route``, ``eco``, final database  equal (``eco_route.odb`` 26b028dfc538..., ``eco.odb``
+                                            e381de0be580..., ``final.odb`` 3371b6faabb1...)
+top: GDS                                    equal as layouts (``strmcmp``); the files differ from byte 18
+tile sign-off                               SIGNOFF PASS, 28 passed, record compared: setup +161.29 ps,
+                                            hold +4.222 ps, 2.9722 mW
+top sign-off                                SIGNOFF PASS, 30 passed, record compared: setup +4.855 ps,
+                                            hold +8.363 ps, 79.055 mW
+own checks                                  every figure equal to the table above
+==========================================  ==============================================================
+
+The run took 13,339 s and ended with status 1, from ``make clock-insertion`` alone (the plan's split, a row of ``signoff/pending``); the hand-off check and the pair timing passed (window 516.4 ps before to 303.6 ps after).
+``signoff run --release`` in the same clone, each with its own ``--out``, then gave SIGNOFF PASS at both levels: the tile with 28 checks passed (1,323 s on 4 workers), the top with 30 (2,531 s on 6 workers), with the figures above.
+Stage times of the second build (shared cores): tile synthesis 114 s, routing 900 s; top synthesis 139 s, route 2,571 s, ``eco_route`` 3,811 s, ``eco`` 1,498 s (one restart after DRT-1231 on ``net3834``, as before).
+
+So release 1.0.1 is the layout of 2b452c5's ``make signoff``, signed off at both levels with and without ``--release``.
+Open: a second ``make signoff`` of the final commit run to its end (the one started beside this build was stopped by the out-of-memory killer; two top routers need about 40 GB together, so two builds on this machine must be staggered or run one at a time).

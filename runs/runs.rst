@@ -239,3 +239,43 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0 (router)
      - 94,565 die
+   * - rebuild_repeat (own checks and records of the layout of 2b5a286)
+     - 96c4d50 (stage inputs of 2b5a286)
+     - both
+     - own checks: flat timing, Liberty, drop, levels, scan, reset, hand-off and pair timing pass; skew 55.8 ps at SS and 56.4 ps at FF over both levels, the plan's split fails (top 522.8 ps, top skew 50.2 ps); ``--record`` of both levels (SIGNOFF PASS), committed as 2b452c5
+     - +4.9 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 94,565 die
+   * - rebuild_repeat (``make signoff`` of 2b452c5 from an empty build folder)
+     - 2b452c5
+     - both
+     - every database equal to the build of the same stage inputs above (final.odb 3371b6faabb1..., GDS equal as layouts); tile SIGNOFF PASS (28), top SIGNOFF PASS (30, record compared); own checks with equal figures; a second clean run beside it was stopped by the out-of-memory killer in the top's route stage
+     - +4.9 (sign-off, SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 94,565 die
+   * - eco_sync_align (first sign-off on 1.0.1)
+     - 2b452c5
+     - top
+     - the hand-shaped patch on the 1.0.1 layout: 37 logic cells, 25 flip-flops, 19 crossing and 19 hold buffers, 79 cells removed, 188 nets routed again, no marker; SIGNOFF FAIL, 26 passed; hold -8.7 ps at ``sync_out[9]/SI``, clock slew 61.9 ps at TT, SE slew 541.7 ps, 348 nets rerouted against the goal of 220
+     - +4.8 (sign-off, SS)
+     - 0
+     - -8.7 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off)
+     - 94,565 die
+   * - eco_sync_align (clock leaves, scan enables, long nets)
+     - 0f40f48
+     - top
+     - leaves and scan enables by pin count within 40 um, 1.0 scan inputs on those leaves in the hold repair, long new nets buffered: 124 cells added (20 long-net and 23 hold buffers), 218 nets routed again, no marker; on the stage's wires 3 pins over the slew limit (381.2 ps on a 1.0 driver's net); sign-off: SA_RESULT
+     - +4.8 (extracted, SS, stage report)
+     - 0
+     - -1.3 (extracted, FF, test inputs free)
+     - 0
+     - 0 (router)
+     - 94,565 die
