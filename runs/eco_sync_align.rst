@@ -170,8 +170,26 @@ The 24 second-stage registers now share the two leaf nets within reach by their 
 That is 124 cells added, over the goal of 110.
 On the stage's extracted wires, with the test inputs free, setup is +4.8 ps at SS and hold -1.3 ps at FF (``u_reset.tile_rst_n[4]`` into ``u_sync_bus.delayed[1]``), and three pins remain over the 320 ps slew limit at SS, the worst 381.2 ps at ``u_sync_bus.delayed[20]/SI``: its driver is a 1.0 flip-flop (``u_dac_output.dac_code[11]``), whose net the rule above, which takes new nets only, leaves alone.
 
+Its sign-off (``signoff run -j 6 signoff/txdfe_sync_align.toml``, 2,474 s) gave SIGNOFF FAIL with 27 checks passed; clocks now pass (59.4 ps of clock slew at TT at ``u_sync_bus.delayed[1]/CLK``, no pin over 60 ps), and four fail:
+
+==============  =====================================================================================
+Check           Failed item
+==============  =====================================================================================
+slack           hold at FF, ``func`` and ``shift``: -1.328 ps at ``u_sync_bus.delayed[1]/SI`` from
+                ``u_reset.tile_rst_n[4]``, 1 of 6,617 endpoints
+electrical      slew at SS: 3 pins over, 381.2 ps at ``u_sync_bus.delayed[20]/SI`` and 327.3 ps at
+                ``hold8776/A`` (320 ps allowed), the net of the 1.0 flip-flop ``u_dac_output.dac_code[11]``
+goals           cells added 124 against at most 110, nets rerouted 351 against at most 220 (cells moved 0)
+record          no row for ``txdfe_sync_align`` in runs/signoff.csv yet
+==============  =====================================================================================
+
+Figures: setup +4.817 ps at SS, hold -1.328 ps at FF, 79.098 mW, 2,560.8 um2 of cells, 304,260 um of signal wire; equivalence, frozen classes (0 changes but the 25 listed), drc, lvs, routing, ir and mutants pass.
+The hold miss is a scan hop into a new register that the stage's repair, timed on estimated wires, read over its 15 ps margin.
+Next for the stage: the multiplexers ahead of the 1.0 repeater trees, so that the repeaters stay and no crossing or long-net buffer is needed (cells and rerouted nets toward the goals), the long-net rule on every net the patch changes, and a hold check of the patch's endpoints on extracted wires after routing.
+
 Open
 ----
 
-- The stage on the release 1.0.1 layout, its sign-off configuration's ``[frozen]`` exceptions and goals, sign-off, the own checks and the hand-off views of 1.1.
-- The hand-shaped patch's detailed routing, and its cell and net counts on the final 1.0.1 layout against the goals of ``signoff/txdfe_sync_align.toml`` (at most 110 cells added, none moved, 220 nets routed again).
+- A sign-off of the stage that passes: hold and slew above, and the goals (cells added 124 against 110, nets rerouted 351 against 220), which need the 1.0 repeaters kept; then ``--record`` and ``--release``.
+- The own checks and the hand-off views of 1.1 (``make sync-align-checks``), and ``make signoff`` of 1.1 from a clean checkout.
+- The crossing-net and long-net buffering blocks of ``eco/sync_align/eco.tcl`` repeat one shape (``duplicates``); they are to be folded into one procedure with the next change of the stage.

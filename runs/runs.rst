@@ -272,10 +272,10 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
    * - eco_sync_align (clock leaves, scan enables, long nets)
      - 0f40f48
      - top
-     - leaves and scan enables by pin count within 40 um, 1.0 scan inputs on those leaves in the hold repair, long new nets buffered: 124 cells added (20 long-net and 23 hold buffers), 218 nets routed again, no marker; on the stage's wires 3 pins over the slew limit (381.2 ps on a 1.0 driver's net); sign-off: SA_RESULT
-     - +4.8 (extracted, SS, stage report)
+     - leaves and scan enables by pin count within 40 um, 1.0 scan inputs on those leaves in the hold repair, long new nets buffered: 124 cells added (20 long-net and 23 hold buffers), 218 nets routed again, no marker; on the stage's wires 3 pins over the slew limit (381.2 ps on a 1.0 driver's net); SIGNOFF FAIL, 27 passed (clock slew 59.4 ps passes); hold -1.3 ps at ``delayed[1]/SI``, 3 slew misses, cells 124 and nets 351 against the goals
+     - +4.8 (sign-off, SS)
      - 0
-     - -1.3 (extracted, FF, test inputs free)
+     - -1.3 (sign-off, FF)
      - 0
      - 0 (router)
      - 94,565 die
