@@ -290,6 +290,23 @@ reset-sim:
 	vvp -n $(RESET_SIM)/reset_tb.vvp | tee $(RESET_SIM)/reset_sim.log
 	grep -q '^reset-sim: PASS' $(RESET_SIM)/reset_sim.log
 
+# asynchronously cleared flops sampled by more than one register outside their own reset, read from the elaborated
+# and flattened top with test_mode held low, against the fan-outs listed with their reasons
+# RESET_FANOUT_REPLACE names files that stand in for the RTL files of the same name
+.PHONY: reset-fanout
+RESET_FANOUT ?= build/verif/reset_fanout
+RESET_FANOUT_RTL = $(foreach file,$(TOP_RTL),$(or $(filter %/$(notdir $(file)),$(RESET_FANOUT_REPLACE)),$(file)))
+
+reset-fanout:
+	@mkdir -p $(RESET_FANOUT)
+	rm -f $(RESET_FANOUT)/txdfe.json $(RESET_FANOUT)/report.txt
+	$(if $(filter-out $(notdir $(TOP_RTL)),$(notdir $(RESET_FANOUT_REPLACE))),$(error RESET_FANOUT_REPLACE: no RTL file \
+	  of the name of $(filter-out $(notdir $(TOP_RTL)),$(notdir $(RESET_FANOUT_REPLACE)))))
+	yosys -q -l $(RESET_FANOUT)/read.log -p "read_verilog -sv -lib $(RESET_SIM_MODELS); \
+	  read_slang $(RESET_FANOUT_RTL); hierarchy -top txdfe; proc; flatten; write_json $(RESET_FANOUT)/txdfe.json"
+	set -o pipefail; python3 scripts/reset_fanout.py --constant test_mode=0 tests/reset_fanout/allowed.tsv \
+	  $(RESET_FANOUT)/txdfe.json | tee $(RESET_FANOUT)/report.txt
+
 # scan shift through every chain of the placed tile; SCAN_SIM_NETLIST names another netlist to shift through
 .PHONY: scan-sim-tile
 SCAN_SIM := build/verif/scan_sim

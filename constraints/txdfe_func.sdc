@@ -50,7 +50,8 @@ set_output_delay {*}$core -max 500 [get_ports {dac_code[*]}]
 set_output_delay {*}$core -min 0 [get_ports {dac_code[*]}]
 
 # AHB-Lite
-# ahb_hresetn is released in step with HCLK, so it is timed as an ordinary AHB input
+# ahb_hresetn is released in step with HCLK and is the fabric domain's synchronous reset, so it is timed as an
+# ordinary AHB input
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$fabric -max 1500 $ahb_inputs
@@ -72,8 +73,12 @@ set_output_delay {*}$fabric -max 1500 [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
 
 # asynchronous core reset
-# core_rst_n only reaches the asynchronous clears of the reset synchronizers that take it, so its delay is referred
-# to the core clock, bounded to one core period and kept out of hold, because the pin has no phase
+# core_rst_n reaches the asynchronous clears of the two reset synchronizers that take it and, through their cleared
+# second stages, the data inputs of the registers behind them: on the core clock the distributed reset registers and
+# the TREADY register, on the fabric clock the one register that gives the AHB slave the core's reset state; each of
+# these samples a level that falls at any instant, and a sample split by a fall inside their setup window is harmless
+# (the reasons are at the registers in the reset block), so its delay is referred to the core clock, bounded to one
+# core period and kept out of hold, because the pin has no phase
 set_input_delay -clock clk_core 0 [get_ports core_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
@@ -85,8 +90,9 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
-# ahb_hresetn also clears the core's copy of the fabric reset directly, and its 1.5 ns outside the macro
-# comes on top of the one core period inside
+# ahb_hresetn also clears the core's copy of the fabric reset directly, and through that copy's cleared second stage
+# reaches the control unit's state register and acknowledge, whose split sample is harmless (the reason is at the
+# synchronizer in the reset block); its 1.5 ns outside the macro comes on top of the one core period inside
 set_max_delay 2611 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk_core]
 
 # core to fabric crossings

@@ -46,7 +46,8 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
 
 # functional ports on the core clock
 # they still reach flip-flops and pins during shift, so they get the same 30% of the shift period;
-# core_rst_n acts directly in test mode and is driven by the tester like any other input
+# core_rst_n acts directly in test mode, through the synchronizers' bypass to the resets and to the fabric's
+# register of the core's reset state, and is driven by the tester like any other input
 set core_inputs [get_ports {core_rst_n s_axis_tdata[*] s_axis_tvalid s_axis_tlast sync_in[*]}]
 set core_outputs [get_ports {s_axis_tready sync_out[*] dac_code[*]}]
 set_input_delay {*}$core -max 3000 $core_inputs

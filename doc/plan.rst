@@ -522,7 +522,9 @@ aspect ratio                                              2.996
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit 5d676b7, the RTL with which both levels were first taken to GDS and through the whole sign-off run; nothing under ``rtl/`` has changed since.
+The RTL of both levels was frozen at commit 5d676b7, the RTL with which both levels were first taken to GDS and through the whole sign-off run.
+One change has been made since, to the top's reset block alone: the fabric side takes the core's reset state from one register without a clear behind its synchronizer, because the synchronizer's asynchronously cleared output fed several registers of the AHB slave, which could each decide alone on a core reset asserted near an ``ahb_hclk`` edge and hang the bus or end an unexecuted access with OKAY (Flagstone-TXDFE interface, sections Resets and ERROR responses).
+The tile's RTL is unchanged.
 A later change to the RTL needs a reason from a report, a review finding or a failing test, and its commit message names that reason.
 
 References

@@ -52,6 +52,23 @@ check view-compare bash tests/view_compare/check.sh
 # no control output unknown after reset
 check reset-sim make reset-sim
 
+# no asynchronously cleared flop sampled by more than one register outside its own reset, unless listed with a reason
+check reset-fanout make reset-fanout
+
+# the reset block before the fabric side's reset-state register, on which the fan-out check must fail at the fabric
+# synchronizer and the AHB slave registers that it reaches
+unmended_fanout() {
+  local out=build/verif/reset_fanout/unmended
+  if make reset-fanout RESET_FANOUT=$out RESET_FANOUT_REPLACE=tests/cases/unmended_core_ready/txdfe_reset.sv; then
+    return 1
+  fi
+  grep -q '^reset-fanout: FAIL$' $out/report.txt &&
+    grep -q '^error: u_reset.u_core_to_fabric.stage2: .* not listed$' $out/report.txt &&
+    awk '/^[^ ]/ { inside = /^u_reset.u_core_to_fabric.stage2: / } inside && /^  u_ahb_slave[.]/ { found = 1 }
+      END { exit !found }' $out/report.txt
+}
+check reset-fanout-unmended unmended_fanout
+
 # release 1.1, sync alignment: the patched copy with its vectors, its bench and coverage, and the abutted pair
 check sync-align-src make sync-align-src
 check sync-align-model bash -c "cd build/eco/sync_align/src && python3 -m pytest -q tests"

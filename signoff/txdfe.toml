@@ -80,14 +80,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset.u_core_sync.stage1", "u_reset.u_core_sync.stage2", "u_reset.u_core_to_fabric.stage1", "u_reset.u_core_to_fabric.stage2"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously in both domains and released through a two-stage synchronizer in each"
+reason = "the core reset is asserted asynchronously at the clears of a two-stage synchronizer in each domain and released through it; behind each second stage only registers on that stage's clock take its level: on the fabric clock the one register u_reset.core_ready, which alone gives the AHB slave the core's reset state, and on the core clock the distributed reset registers and the TREADY register, all low from the second edge after a split sample (reset block, at the registers)"
 
 [[crossing]]
 scheme = "reset"
 from = ["ahb_hresetn"]
 to = ["u_reset.u_fabric_to_core.stage1", "u_reset.u_fabric_to_core.stage2"]
 modes = ["func"]
-reason = "the fabric reset clears the core domain's copy of it asynchronously, and the copy is released through a two-stage synchronizer, while the fabric domain takes the pin as its own synchronous reset"
+reason = "the fabric reset clears the core domain's copy of it asynchronously, and the copy is released through a two-stage synchronizer, whose second stage the control unit's state register and acknowledge take, both cleared from the second edge after a split sample (reset block, at the synchronizer); the fabric domain takes the pin as its own synchronous reset"
 
 # supply bumps
 # each rail has a bump every 50 um in both directions, VDD from (25, 25) and VSS from (50, 50) um, so the two
