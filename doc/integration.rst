@@ -182,15 +182,15 @@ The full behaviour is specified in Flagstone-TXDFE interface, section Resets.
      - Effect of this reset alone
    * - ``core_rst_n``
      - asserted asynchronously at any time, released through a two-stage synchronizer on ``core_clk``
-     - ``s_axis_tready`` is low from the first edge after the assertion, and ``dac_code`` (idle code 16 in every rail) and ``sync_out`` (zero) take their reset values from the second.
+     - ``s_axis_tready`` is low from the first edge after the assertion, and ``dac_code`` (idle code 16 in every rail) and ``sync_out`` (zero) take their reset values from the second; where the assertion falls inside the setup window of the first edge, each of them may take it one edge later, and all hold their reset values from the third.
        Until the fourth edge after the release the FIFOs are empty, and the control registers, swap and capture states, active banks (bank 0) and capture timestamp hold their reset values.
        Tables and capture memory keep their contents.
-       An AHB access during the reset, or pending when it is asserted, ends with ERROR, and a pending table write may or may not have been written.
+       An AHB access during the reset, or pending when it starts, ends with ERROR, and a pending table write may or may not have been written; the fabric side sees the reset through its synchronizer and one register behind it, from the second ``ahb_hclk`` edge after the assertion to the third after the release.
        The first stream beat is accepted at the first edge at which ``s_axis_tready`` is high.
    * - ``ahb_hresetn``
      - synchronous to ``ahb_hclk``, must be released in step with it as AHB-Lite requires
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and both ends of the handshake are cleared, the core end through its own synchronizer.
-       An access pending at the assertion may or may not have been executed.
+     - From the first ``ahb_hclk`` edge that samples ``ahb_hresetn`` low, and while it stays low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and both ends of the handshake are cleared, the core end through its own synchronizer.
+       An access pending at the assertion may or may not have been executed, and if it is, no later than the second ``core_clk`` edge after ``ahb_hresetn`` falls.
        The first transfer after the release is accepted in its address phase and completes with wait states.
 
 The macro takes ``ahb_hresetn`` directly as the fabric domain's synchronous reset, because a synchronizer would make the slave miss the first transfer after the release.
@@ -300,9 +300,10 @@ The functional mode gives these delays, in ps.
      - 1,500
      - 1,500
 
-``ahb_hresetn`` is timed as an ordinary AHB input, because it is released in step with ``ahb_hclk``.
-It also clears the core domain's copy of the fabric reset directly, and that path is bounded to 2,611 ps (its 1,500 ps outside and one core period inside).
-``core_rst_n`` reaches only the asynchronous clears of the reset synchronizers, so its input delay is 0 ps on ``clk_core``, its paths are bounded to one core period without clock latency, and no hold is checked from it.
+``ahb_hresetn`` is timed as an ordinary AHB input, because it is the fabric domain's synchronous reset and is released in step with ``ahb_hclk``.
+It also clears the core domain's copy of the fabric reset directly, and through that copy reaches the control unit's state register and acknowledge; those paths are bounded to 2,611 ps (its 1,500 ps outside and one core period inside).
+``core_rst_n`` reaches the asynchronous clears of the two reset synchronizers and, through their cleared second stages, the registers that sample them: on ``core_clk`` the distributed reset registers and the TREADY register, on ``ahb_hclk`` the one register that gives the AHB slave the core's reset state.
+Its input delay is 0 ps on ``clk_core``, its paths are bounded to one core period without clock latency, and no hold is checked from it, because the pin has no phase.
 ``scan_en`` and ``test_mode`` carry no delay in functional mode, because the chip ties both low and the SDC holds them at 0.
 
 In scan shift mode every functional and scan port has an input or output delay of 3,000 ps on its clock (30% of the 10 ns shift period) and a minimum of 0 ps, and ``scan_en`` and ``test_mode`` are held at 1.
@@ -423,7 +424,7 @@ The flip-flops of the macro are scanned in 17 chains, and no chain crosses a clo
 ``test_mode`` bypasses both reset synchronizers, and the tester drives the reset pins directly.
 The stages of the reset synchronizers and the first stages of the handshake synchronizers are not scanned, because ASAP7 has no scan flip-flop with an asynchronous clear.
 Core chain 2k + c runs through chain c of tile k (1,933 flip-flops) and then through 162 or 163 flip-flops of the top level, so each of chains 0 to 15 holds 2,095 or 2,096 flip-flops and needs as many shift cycles.
-Chain 16 holds the 79 flip-flops of the fabric domain.
+Chain 16 holds the 80 flip-flops of the fabric domain.
 The chains are stitched by placement, and the order of the flip-flops in each is given by the routed netlist.
 
 Power

@@ -264,7 +264,7 @@ Tables and bank swap
 
 Each tile has two banks of gain tables, ``TAPS`` tables of 16 complex entries per bank, and one DAC-level table of 32 entries for each rail.
 Gain writes always go to the shadow bank, the bank that is not active.
-A DAC-level write takes effect from the cycle after it reaches the tile.
+A LEVEL write executed at edge w is used for the codes that leave the pins from edge w + 4.
 Table contents are not cleared by reset and are unknown after power-up.
 
 A swap command carries an eight-bit tile mask and exchanges the active and shadow banks of every selected tile on the same sample.
@@ -285,13 +285,14 @@ Capture
 A capture records 2,048 consecutive capture words of one chain into the capture memory, eight single-port 256 by 64 SRAMs.
 Sample m (0 to 2047) of a capture is stored in SRAM m / 256 at address m mod 256.
 Firmware selects the chain and the trigger and arms the capture.
-With the immediate trigger the capture starts a few cycles after the arm command is executed.
+With the immediate trigger the capture starts as if the strobe were used from the edge w at which the arm command is executed, so U is w and the first captured sample leaves the pins at edge w + 5.
 With the strobe trigger it starts at the first frame strobe in a cycle after the arm command was executed.
 
 When the strobe is used inside the macro from edge u, the first captured sample is the one whose DAC code leaves the pins at edge u + 5, and the CAPTURE_TIME register holds the timestamp of the same bus value.
 For an immediate capture CAPTURE_TIME holds the timestamp used inside from the edge U for which the first captured sample leaves the pins at edge U + 5.
 With ``delay`` at 1 both are the timestamp that the sync register took one edge before u or U.
 When the last word is written the capture is done.
+``capture_armed`` clears and ``capture_running`` is set at edge u + 1, and ``capture_running`` clears and ``capture_done`` is set at edge u + 2054, two edges after the last captured code leaves the pins (U for the immediate trigger).
 A capture can be disarmed while it waits for its strobe.
 If the strobe is seen in the same cycle in which the disarm is executed, the capture goes ahead and the disarm ends with ERROR.
 
@@ -331,6 +332,7 @@ Address                Name          Type  Contents
 =====================  ============  ====  ========================================================
 
 Unused bits read as zero and are ignored on writes.
+Every field without a stated reset value resets to 0, CAPTURE_TIME included.
 A GAIN word holds the gain I in bits 11 to 0 and Q in bits 23 to 12.
 A LEVEL word holds the level error in bits 7 to 0.
 A GAIN address whose tap is ``TAPS`` or more is unmapped.
@@ -358,6 +360,7 @@ SWAP
 
 A write with bit 9 low is a swap command: bits 7 to 0 are the tile mask and bit 8 selects the strobe trigger (1) or the immediate swap (0).
 A mask of zero is accepted and exchanges no bank.
+It is pending like any other swap, until the edge at which the banks would be exchanged.
 A write with bit 9 high is a cancel, and the other bits are ignored.
 A read returns the mask and trigger of the last command in bits 8 to 0 and the pending flag in bit 16.
 
@@ -381,7 +384,9 @@ ERROR responses
 An access ends with ERROR, and has no effect, in each of these cases.
 
 * ``ahb_hsize`` is not word.
-* The core domain is in reset, as the fabric side sees it through its synchronizer.
+* The core domain is in reset, as the fabric side sees it through its synchronizer and the one register behind it.
+  The fabric side sees the core reset from the second ``ahb_hclk`` edge after the assertion of ``core_rst_n`` (the third where the assertion falls inside the setup window of the first) until the third edge after its release (the fourth where the release falls inside the recovery window of the first).
+  An access whose address phase is sampled at one of these edges, or that is still pending at one of them, ends with ERROR, and one whose address phase is sampled after the last of them is executed.
 * The address is unmapped, or a read of GAIN or LEVEL, or a write of ID, CONFIG, CAPTURE_TIME or CAPTURE_MEM.
 * A GAIN write while a swap is pending.
 * A swap command while a swap is pending.
@@ -401,7 +406,7 @@ Requests that meet
 Case                                          Outcome
 ============================================  ==============================================================
 gain write against the read of that entry     the write is to the shadow bank, which the datapath never reads
-level write against the read of that entry    the datapath reads the old value until the cycle after the write reaches the tile, then the new one
+level write against the read of that entry    after a write executed at edge w, the codes that leave the pins up to edge w + 3 use the old value, and those from edge w + 4 the new one
 gain write against a pending swap             ERROR, until the banks are exchanged in every selected tile
 swap against the frame strobe                 a strobe in a cycle after the command triggers it, the strobe in the command's own cycle does not
 cancel against the frame strobe               the strobe wins, the swap goes ahead, the cancel ends with ERROR
@@ -426,10 +431,14 @@ Each clock domain has its own reset, and a reset of one domain alone leaves no h
 
 ``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer on ``core_clk``.
 The outputs are registered behind the distributed reset, so TREADY is low from the first edge after the assertion and ``dac_code`` and ``sync_out`` take their reset values from the second.
+Where the assertion falls inside the setup window of the first edge, the TREADY register and each distributed reset register (one for the top and one for each tile) take it at that edge or the next, each on its own, so an output may take its reset value one edge after another, and every output holds its reset value from the third edge after the assertion.
 From then until the fourth edge after the release, TREADY is low, the FIFOs are empty, ``dac_code`` holds the idle code 16 in every rail, ``sync_out`` is zero, and every control register, the swap and capture states, the active banks (bank 0) and the capture timestamp take their reset values.
 Tables and capture memory keep their contents.
 An AHB access while the core domain is in reset ends with ERROR.
 An access that is pending when the core domain enters reset ends with ERROR, and a table write among them may or may not have been written.
+For both, the core domain is in reset as the fabric side sees it, from the second ``ahb_hclk`` edge after the assertion of ``core_rst_n`` (section ERROR responses).
+An access is pending until the ``ahb_hclk`` edge at which the slave raises ``ahb_hreadyout`` for its OKAY.
+An access that ends OKAY was executed, even where the reset then clears the register that it wrote, a SYNC write included.
 A SYNC write among them leaves ``delay`` at 0, because the reset clears it.
 After a core reset the core side executes no request until it has seen the request line low, so no request from before the reset is executed afterwards.
 The first stream beat after reset is accepted at the first edge at which TREADY is high.
@@ -446,9 +455,10 @@ Until then the west instance uses each bus value one cycle before the east insta
 If transmit enables are already high when the write is executed, the change from 0 to 1 acts on them as given in section Changing the delay.
 
 ``ahb_hresetn`` is the fabric domain's synchronous reset.
-While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the handshake's fabric end is cleared.
+From the first ``ahb_hclk`` edge that samples ``ahb_hresetn`` low, and while it stays low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and the handshake's fabric end is cleared.
 The core side sees the fabric reset through its own synchronizer and clears its end of the handshake.
 An access that was pending when the fabric reset was asserted may or may not have been executed.
+If it is executed, that happens no later than the second ``core_clk`` edge after ``ahb_hresetn`` falls.
 A fabric reset does not change ``delay``.
 The first transfer after the release is accepted in the address phase as usual and completes with wait states once the handshake is idle.
 An access in the first cycle after either reset follows these rules whatever its address, a SYNC access included.
