@@ -307,6 +307,21 @@ reset-fanout:
 	set -o pipefail; python3 scripts/reset_fanout.py --constant test_mode=0 tests/reset_fanout/allowed.tsv \
 	  $(RESET_FANOUT)/txdfe.json | tee $(RESET_FANOUT)/report.txt
 
+# edges at which the AHB slave sees a core reset, simulated in Icarus on the reset block and the slave
+# RESET_EDGES_REPLACE names files that stand in for the RTL files of the same name
+.PHONY: reset-edges
+RESET_EDGES ?= build/verif/reset_edges
+RESET_EDGES_FILES := rtl/txdfe_pkg.sv rtl/txdfe_reset_sync.sv rtl/txdfe_reset.sv rtl/txdfe_sync.sv rtl/txdfe_ahb_slave.sv
+RESET_EDGES_RTL = $(foreach file,$(RESET_EDGES_FILES),$(or $(filter %/$(notdir $(file)),$(RESET_EDGES_REPLACE)),$(file)))
+
+reset-edges:
+	@mkdir -p $(RESET_EDGES)
+	rm -f $(RESET_EDGES)/reset_edges.vvp $(RESET_EDGES)/reset_edges.log
+	iverilog -g2012 -s txdfe_reset_edges_tb -o $(RESET_EDGES)/reset_edges.vvp $(RESET_EDGES_RTL) \
+	  tests/reset_edges/txdfe_reset_edges_tb.sv
+	vvp -n $(RESET_EDGES)/reset_edges.vvp | tee $(RESET_EDGES)/reset_edges.log
+	grep -q '^reset-edges: PASS$$' $(RESET_EDGES)/reset_edges.log
+
 # scan shift through every chain of the placed tile; SCAN_SIM_NETLIST names another netlist to shift through
 .PHONY: scan-sim-tile
 SCAN_SIM := build/verif/scan_sim

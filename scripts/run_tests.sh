@@ -69,6 +69,19 @@ unmended_fanout() {
 }
 check reset-fanout-unmended unmended_fanout
 
+# the edges at which the AHB slave sees a core reset, and the same run on the reset block before the fabric side's
+# reset-state register, which must fail on the edges that the register moves
+check reset-edges make reset-edges
+unmended_edges() {
+  local out=build/verif/reset_edges/unmended
+  if make reset-edges RESET_EDGES=$out RESET_EDGES_REPLACE=tests/cases/unmended_core_ready/txdfe_reset.sv; then
+    return 1
+  fi
+  grep -q '^reset-edges: FAIL the slave reacted at the first fabric edge after the assertion$' $out/reset_edges.log &&
+    grep -q '^reset-edges: FAIL address phase at fabric edge 3 after the release: not refused$' $out/reset_edges.log
+}
+check reset-edges-unmended unmended_edges
+
 # release 1.1, sync alignment: the patched copy with its vectors, its bench and coverage, and the abutted pair
 check sync-align-src make sync-align-src
 check sync-align-model bash -c "cd build/eco/sync_align/src && python3 -m pytest -q tests"

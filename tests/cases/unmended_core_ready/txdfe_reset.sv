@@ -1,4 +1,4 @@
-// the reset block before the fabric side's reset-state register was added, kept as the input that must fail reset-fanout
+// the reset block before the fabric side's reset-state register was added, kept as the input on which reset-fanout and reset-edges must fail
 module txdfe_reset
   import txdfe_pkg::*;
 (
