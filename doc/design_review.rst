@@ -149,3 +149,42 @@ The ``test=`` runs below are those of the release 1.1 bench, which ``make sync-a
      - minor
      - The second stage has no reset: ``delay`` is 0 from reset until firmware writes SYNC, and the stage has refilled long before. The estimate becomes 80 to 110 cells.
      - ``make reset-sim`` on the patched RTL (no control output unknown after reset); the trial ECO added 168 logic cells, 25 flip-flops and 14 hold buffers, over the estimate, because the patch rebuilds read-back and capture logic that synthesis merged with the multiplexer (``runs/eco_sync_align.rst``)
+
+Defect of release 1.0 in the core reset state (release 1.0.2)
+-------------------------------------------------------------
+
+In release 1.0 the AHB slave took the core reset state from the second stage of its synchronizer, which the core reset clears asynchronously, so the state fell at any instant against ``ahb_hclk``.
+Thirty-seven register bits of the slave sampled it (its state, request, ``ahb_hreadyout``, ``ahb_hresp`` and read data), each through its own path.
+A core reset asserted inside their setup window could leave them on different sides of the fall, which an RTL simulation, sampling all of them at one instant, cannot show.
+The cases below were worked by hand from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read waits for its acknowledge and the core reset falls just before the edge at which the slave would end it: the state takes IDLE while ``ahb_hreadyout`` stays low, and IDLE never raises it, so the bus hangs until a fabric reset.
+     - serious
+     - The fabric side takes the core reset state from one register without a clear behind the synchronizer, and every register of the slave acts on that one sample.
+       The fabric side then sees a core reset from the second ``ahb_hclk`` edge after the assertion to the third after the release (interface, ERROR responses).
+     - ``make reset-fanout`` (fails on the release 1.0 block: 37 bits); ``make reset-edges`` (the interface's edges; fails on the release 1.0 block); both in CI
+   * - R2
+     - The request rises while the state and ``ahb_hresp`` take ERROR: the access ends with ERROR, but the request stays high, and the core end, which leaves its reset expecting a low request, answers no later access.
+     - serious
+     - As R1.
+     - As R1.
+   * - R3
+     - The state takes ERROR at an address phase while ``ahb_hresp`` stays low, so the transfer ends OKAY with no request sent: a write is lost, and a read returns 0; the opposite split gives a one-cycle ERROR, which AHB-Lite does not allow.
+     - serious
+     - As R1.
+     - As R1.
+   * - R4
+     - Two other synchronizer outputs cleared asynchronously feed several registers: the core reset's copy feeds the nine distributed reset registers and the TREADY register, and the fabric reset's copy feeds the control unit's state register and acknowledge.
+     - minor
+     - Kept, with the reason at the registers in the reset block: every one of them is cleared from the second edge after a split sample, and a split changes only the edge at which an output takes its reset value (interface, Resets) or lets the core end execute the request that it has already seen.
+     - ``make reset-fanout`` lists both fan-outs by their exact destinations and fails on any other
