@@ -279,3 +279,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0 (router)
      - 94,565 die
+   * - reset_state (``make signoff`` of the reset-state register from an empty build folder)
+     - 114f8a1
+     - both
+     - tile SIGNOFF PASS (28 passed), every figure equal to 1.0.1; top through route and the ECO repair, the ECO stage's routing on stopped at pass 49 with one M3 short between a clock leaf net and the supply
+     - +11.5 (top, first extraction before the repair, SS)
+     - 0
+     - -39.5 (top, before the repair, FF)
+     - 0
+     - 1 (router, not finished)
+     - 94,565 die

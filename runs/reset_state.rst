@@ -1,0 +1,57 @@
+Release 1.0.2: the layout of the reset-state register
+=====================================================
+
+Why
+---
+
+The reset block gave the AHB slave the core reset state straight from the second stage of its synchronizer, which the core reset clears asynchronously, and 37 register bits of the slave sampled it (Flagstone-TXDFE design review, section Defect of release 1.0 in the core reset state).
+Commit 9ed1fc6 puts one register without a clear, ``u_reset.core_ready``, behind that stage, so that the slave acts on one sample.
+The tile's RTL, every flow script and the tile's constraints are unchanged; the top's SDCs changed in comments only.
+
+Checks of the RTL
+-----------------
+
+On the changed RTL, before any layout run:
+
+- ``signoff run signoff/txdfe.toml --only lock,design,bench,coverage``: 4 passed (bench 8 samples a cycle, 14 cycles of latency).
+- ``signoff run signoff/txdfe.toml --only mutants``: passed, with the known survivor 15 (the reset value of the broadcast swap register's bit 0).
+- ``make reset-sim``: 416 core edges, 2,897 output checks, 0 failed.
+- ``make reset-fanout``: passes; the fabric synchronizer's second stage reaches one register bit (``u_reset.core_ready``), the core reset's copy the ten listed registers and the fabric reset's copy the four listed bits.
+  On the reset block before the mend it fails: ``u_reset.u_core_to_fabric.stage2`` sampled by 37 bits of ``u_ahb_slave``.
+- ``make reset-edges``: 12 checks pass; on the reset block before the mend 5 fail (the slave reacts at the first fabric edge after the assertion, and address phases at the third edge after a release or a 0.3 ns pulse are not refused).
+- CI (``.ci/run`` on a clean clone of 114f8a1 with an empty HOME): 23 passed, 0 failed, the top's placement and early sign-off included.
+
+``make signoff`` of the stage inputs of 114f8a1 from an empty build folder
+--------------------------------------------------------------------------
+
+Started in the main checkout on the working tree of 9ed1fc6 before its commit (the RTL, SDC and flow files of 114f8a1; the later commits add checks and documents only) with ``build/`` an empty folder (the tile's stages were run just before by ``make tile-gds tile-final-views`` on the same inputs, so make found them current), alone on the machine but for CI and short checks.
+
+Tile: synthesis to views in 1,066 s (route 648 s), ``signoff run signoff/txdfe_tile.toml``: SIGNOFF PASS, 28 passed, the record check included.
+Every figure equals release 1.0.1's: setup +161.29 ps, hold +4.222 ps, 2.9722 mW, 25,182 cells synthesized, wire length 147,530 um.
+
+Top, stage by stage:
+
+=============  ========  ===========================================================================================
+Stage          Time, s   Result
+=============  ========  ===========================================================================================
+synth          63
+pdn            69
+place          41
+repair         27
+cts            63        2,678 scan flip-flops, 8 left out (the six reset synchronizer stages and the two handshake first stages)
+route          2,349     global routes: setup +9.7 ps at SS, hold -61.1 ps at FF before the repair; 0 markers
+eco_route      3,393     on the first extraction setup +11.5 ps, hold -39.5 ps; 2,423 hold buffers, no setup repair; clock balance; first detailed route left 3 markers
+eco            stopped   routing on from eco_route: 42 violations at pass 0, 2 at pass 2, 1 from pass 17 to pass 49, then stopped (below)
+=============  ========  ===========================================================================================
+
+The three markers of the first detailed route were on M3 in the top strip at about (218, 132.8) um: two shorts of the clock leaf net ``clknet_leaf_5_clock_north_01`` with VSS and VDD, and a spacing miss of ``net4307`` to VSS.
+The one that remained from pass 17 is a short on M3.
+Pass 49 ran for more than 15 minutes at 80%, so the stage could not end, and its sign-off run, within the time left for the session; the run was stopped, and the stage, which fails on any marker left, has no output.
+
+A trial on a copy of the ``eco_route`` database destroyed the wires of the two signal and clock nets at the markers and started the router again: it held 60 violations 11 minutes into its pass 0 and was stopped to give its cores back to the stage; it decided nothing.
+
+Open
+----
+
+- The top's ECO stage at 114f8a1, and with it the top's sign-off, own checks, hand-off and the record of release 1.0.2.
+- If the routing on ends with the short, the next step is to find why the router cannot clear this M3 spot beside the supply (the layout around (218, 132.8) um, the clock leaf's pins and the supply stripe's vias there) rather than to change the router's settings.

@@ -9,7 +9,9 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 
 ![The macro routed (release 1.0.1, make signoff of 2b452c5): eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
-**Status.** Release 1.0.1 (RTL of release 1.0) is the layout that `make signoff` of commit 2b452c5 builds from an empty build folder: both levels give SIGNOFF PASS (tile 28 checks passed, top 30, the record check included), and every own check passes but the plan's split of the clock insertion (a row of `signoff/pending`). Its build differs from release 1.0's in three ways (`runs/rebuild_repeat.rst`): `optimize_mirroring`, whose result depended on addresses in memory, is left out, so that a rebuild repeats; the top's ECO stage balances the register trees again on the extracted wires (`flow/txdfe/clock_balance.tcl`), which took the skew over both levels to 55.8 ps at SS (94.0 ps in 1.0); and the stage runs in two parts, the repair with a first detailed route (`eco_route`) and the routing on from that database with every wire kept (`eco`), which fails on any marker left. That build's every database of both levels, its views and its figures equal, byte for byte (the GDS as layouts), those of an earlier build of the same stage inputs from an empty build folder on this machine; a second `make signoff` of 2b452c5, started beside it, was stopped by the kernel's out-of-memory killer in the top's route stage and was not run again. The top's setup slack is +4.9 ps at SS against +44.6 ps in 1.0; the record figures were written again from this layout (`runs/signoff.csv`, 2b452c5). `signoff run --release` at 2b452c5 on that build gives SIGNOFF PASS at both levels (tile 28 checks passed, top 30).
+**Status.** The RTL of the top has changed since release 1.0.1, to mend a defect of the reset block (Flagstone-TXDFE design review, section Defect of release 1.0 in the core reset state): the AHB slave took the core reset state straight from the second stage of its synchronizer, which the core reset clears asynchronously, and 37 register bits of the slave sampled it, so a core reset asserted near an `ahb_hclk` edge could hang the bus or end an unexecuted access with OKAY. The fabric side now takes it from one register without a clear behind the synchronizer (`rtl/txdfe_reset.sv`), and the interface states the edges at which the fabric side sees a core reset. Two new checks run in CI and fail on the reset block as it was (`make reset-fanout`, a structural check on the flattened RTL, and `make reset-edges`, a simulation of those edges); the bench, coverage, mutants and the reset simulation pass on the changed RTL, and CI passed 23 of 23 on a clean clone of 114f8a1. The layout of the changed RTL (release 1.0.2) is not yet signed off: `make signoff` of 114f8a1 from an empty build folder rebuilt the tile (SIGNOFF PASS, 28 checks, every figure equal to release 1.0.1's) and took the top through route (2,349 s) and the ECO repair with its first detailed route (3,393 s, 3 markers), and its routing on from there still held one M3 short between a clock leaf net and the supply at pass 49 of 64 when the run was stopped; the stage fails on any marker left (`runs/reset_state.rst`). The figures in the tables below are those of releases 1.0.1 and 1.0, whose RTL differs from the present one in the reset block alone.
+
+Release 1.0.1 (RTL of release 1.0) is the layout that `make signoff` of commit 2b452c5 builds from an empty build folder: both levels give SIGNOFF PASS (tile 28 checks passed, top 30, the record check included), and every own check passes but the plan's split of the clock insertion (a row of `signoff/pending`). Its build differs from release 1.0's in three ways (`runs/rebuild_repeat.rst`): `optimize_mirroring`, whose result depended on addresses in memory, is left out, so that a rebuild repeats; the top's ECO stage balances the register trees again on the extracted wires (`flow/txdfe/clock_balance.tcl`), which took the skew over both levels to 55.8 ps at SS (94.0 ps in 1.0); and the stage runs in two parts, the repair with a first detailed route (`eco_route`) and the routing on from that database with every wire kept (`eco`), which fails on any marker left. That build's every database of both levels, its views and its figures equal, byte for byte (the GDS as layouts), those of an earlier build of the same stage inputs from an empty build folder on this machine; a second `make signoff` of 2b452c5, started beside it, was stopped by the kernel's out-of-memory killer in the top's route stage and was not run again. The top's setup slack is +4.9 ps at SS against +44.6 ps in 1.0; the record figures were written again from this layout (`runs/signoff.csv`, 2b452c5). `signoff run --release` at 2b452c5 on that build gives SIGNOFF PASS at both levels (tile 28 checks passed, top 30).
 Release 1.1, the sync alignment of the abutted pair, is in progress: its specification, RTL patch, model, bench and two-macro simulation are done and run in CI, and its patch is shaped as a hand-made ECO (`eco/sync_align/handpatch.py`: 37 logic cells, 25 flip-flops and 33 rewires, proved equal to the patched synthesis at all 6,924 endpoints). The ECO stage ran on the 1.0.1 layout and was signed off once: SIGNOFF FAIL, with 26 checks passed (equivalence, frozen classes, drc, lvs, routing among them) and slack (hold -8.7 ps at FF), clock slew (61.9 ps at TT), signal slew (541.7 ps at SS on the new registers' scan enables), the goal on rerouted nets (348 against 220) and the record failed (`runs/eco_sync_align.rst`). After changes for the first three (commit 0f40f48), its second sign-off passes clock slew and fails on hold (-1.3 ps at FF at a new register's scan input), signal slew (3 pins, 381.2 ps at SS, on a 1.0 flip-flop's scan net), the goals (124 cells added against 110, 351 nets rerouted against 220) and the record; the multiplexers are next to move ahead of the 1.0 repeater trees. Its own checks, hand-off and `make signoff` of 1.1 are open.
 The figures below name their runs: the first table those of release 1.0.1, the second those of release 1.0.
 
@@ -18,7 +20,7 @@ The figures below name their runs: the first table those of release 1.0.1, the s
 The hand-off views are built and checked from that layout, the Liberty models agree with it within 0.34 ps, and two abutted macros are timed across the sync bus.
 Open at the release, each with its figure and cause below: the plan's split of the clock insertion (the specification's 600 ps and 100 ps hold), and the pair's drc, which judges the capture SRAMs' abstract pins (a 'tool:' row, with the project's own check standing in).
 The layout is the build of both levels from an empty build folder by the flow of commit 6179b9b, whose ECO stage repairs output hold with the output delays counted from the mean clock arrival, as the hand-off SDCs count them (`runs/top_rebuild.rst`); the commits after it change the bench vectors, the pair's configuration and the records, and no stage.
-The RTL is frozen at commit 5d676b7 (see RTL freeze in `doc/plan.rst`).
+The RTL of release 1.0 was frozen at commit 5d676b7; the one change since is the reset block's reset-state register (see RTL freeze in `doc/plan.rst`).
 Each row below names the run and commit of its figure; "e1129b8" is `make signoff` and the `--release` runs at that commit, on the layout of 6179b9b (`runs/release.rst`), and "6179b9b" the build itself (`runs/top_rebuild.rst`).
 
 ## Targets and results of release 1.0.1
@@ -73,6 +75,14 @@ Figures that rest on the SRAMs' typical-only view (the top's timing, power and d
 
 ## What is closed and what is open
 
+Closed since release 1.0.1 (commits 9ed1fc6 to the present):
+- the defect of the reset block: the AHB slave acts on one registered sample of the core reset state, with the interface's edges for it (the fabric side sees a core reset from the second `ahb_hclk` edge after the assertion to the third after the release), the SDC reasons, integration notes and sign-off crossing entries of every path from `core_rst_n` and `ahb_hresetn`, and the two other fan-outs of asynchronously cleared synchronizer outputs kept with their reasons (`make reset-fanout` lists them by their exact destinations);
+- the interface's edges and values that were left open: the immediate capture start, the capture state edges, the zero-mask swap, the reset value of every field, an access pending at a core reset, the LEVEL write, an access at a fabric reset and the fabric reset's outputs.
+
+Open now:
+- the layout of the changed RTL (release 1.0.2): the top's ECO stage of `make signoff` at 114f8a1 did not finish (one M3 short between a clock leaf net and the supply at pass 49 of the routing on), so neither its sign-off, its own checks nor its hand-off has run (`runs/reset_state.rst`);
+- the sync alignment of release 1.1, which starts from the routed top and so from that layout.
+
 Closed at release 1.0.1 (`make signoff` of 2b452c5 from an empty build folder, `runs/rebuild_repeat.rst`):
 - a rebuild repeats: every database of both levels equal byte for byte to an earlier build of the same stage inputs from an empty build folder, the views equal but the SPEF date line, the GDS equal as layouts (`strmcmp`), and every sign-off and own-check figure equal;
 - the top's ECO stage routes in two parts and fails on any marker left (one restart after a pin without access, DRT-1231, in both builds);
@@ -112,7 +122,7 @@ The tools it needs are those of the machine: the `signoff` command, which is the
 The ASAP7 platform of OpenROAD-flow-scripts is used where it lies.
 
 - `make test` is the test command that CI runs (`.ci/run` installs what it needs first).
-  It runs the model's tests, the locked limits, the bench at both levels, the mutants, the tile's flow through placement and its checks, and the early sign-off of both levels.
+  It runs the model's tests, the locked limits, the bench at both levels, the mutants, the reset simulation, the reset block's checks (`make reset-fanout`: no asynchronously cleared flip-flop sampled by more than one register outside its reset unless listed with a reason; `make reset-edges`: the edges at which the AHB slave sees a core reset), each also on the reset block before its mend, where it must fail, the tile's flow through placement and its checks, and the early sign-off of both levels.
 - `make tile` builds the tile through timing repair and checks it, `make tile-signoff` takes it to GDS and runs its sign-off, and `make -k own-checks` runs the project's own checks. Each stage runs again only when the content of its inputs changes.
 - `make signoff` builds both levels to GDS, runs the sign-off command at each level and then the project's own checks (flat timing, clock insertion and skew, Liberty agreement, IR drop of both levels, utilization, channels and SLVT share, scan shift of both levels, reset simulation), and writes its wall time to `build/signoff_time.txt`; from an empty build folder it took 13,339 s at 2b452c5 (release 1.0.1, beside a second build), and 1 h 55 min in a clean checkout at e1129b8 with every stage's stamp kept (4 h 18 min on the layout of 294e144, stages included); two builds side by side need more than this machine's 47 GB while both top routers run (20 GB each), and exits with status 1 while an own check fails, as the plan's clock split does.
   It then builds and checks the hand-off views (`make handoff handoff-check`) and times the sync bus of two abutted macros (`make pair-timing`).
