@@ -36,9 +36,9 @@ Stage          Time, s   Result
 =============  ========  ===========================================================================================
 synth          63
 pdn            69
-place          41
+place          41        2,678 scan flip-flops, 8 left out (the six reset synchronizer stages and the two handshake first stages); core chains with 162 or 163 top flip-flops, the fabric chain with 80 (79 in 1.0.1; the new register is scanned)
 repair         27
-cts            63        2,678 scan flip-flops, 8 left out (the six reset synchronizer stages and the two handshake first stages)
+cts            63
 route          2,349     global routes: setup +9.7 ps at SS, hold -61.1 ps at FF before the repair; 0 markers
 eco_route      3,393     on the first extraction setup +11.5 ps, hold -39.5 ps; 2,423 hold buffers, no setup repair; clock balance; first detailed route left 3 markers
 eco            stopped   routing on from eco_route: 42 violations at pass 0, 2 at pass 2, 1 from pass 17 to pass 49, then stopped (below)
@@ -46,7 +46,9 @@ eco            stopped   routing on from eco_route: 42 violations at pass 0, 2 a
 
 The three markers of the first detailed route were on M3 in the top strip at about (218, 132.8) um: two shorts of the clock leaf net ``clknet_leaf_5_clock_north_01`` with VSS and VDD, and a spacing miss of ``net4307`` to VSS.
 The one that remained from pass 17 is a short on M3.
-Pass 49 ran for more than 15 minutes at 80%, so the stage could not end, and its sign-off run, within the time left for the session; the run was stopped, and the stage, which fails on any marker left, has no output.
+Read on the ``eco_route`` database: within 1.5 um of (218.6, 132.8) um lie 57 cells, 24 of them flip-flops of the stream feeder of chain 3 and 19 hold buffers of the ECO stage, under the VDD stripe on M7 at x = 218.83 to 219.38 um, whose stacked vias reach the M2 rails of every row there (via7_8 at y = 131.18 to 132.78 um, via 4 to 7 at y = 133.62 um).
+The markers of the 1.0.1 rebuilds were of the same kind (eco_finish.tcl, comment above the routing on), on the stacked vias of an M7 stripe beside hold buffers.
+Pass 49 ran for 38 minutes to reach 90%, with 15 passes still to come, so the stage could not end, nor its sign-off run, within the time available; the run was stopped there, and the stage, which fails on any marker left, has no output.
 
 A trial on a copy of the ``eco_route`` database destroyed the wires of the two signal and clock nets at the markers and started the router again: it held 60 violations 11 minutes into its pass 0 and was stopped to give its cores back to the stage; it decided nothing.
 
@@ -54,4 +56,4 @@ Open
 ----
 
 - The top's ECO stage at 114f8a1, and with it the top's sign-off, own checks, hand-off and the record of release 1.0.2.
-- If the routing on ends with the short, the next step is to find why the router cannot clear this M3 spot beside the supply (the layout around (218, 132.8) um, the clock leaf's pins and the supply stripe's vias there) rather than to change the router's settings.
+- If the routing on ends with the short, the cause to work on is the crowding of hold buffers around the M7 stripe's via stacks in the feeder rows (how the ECO stage's hold repair places its buffers there), rather than the router's settings.

@@ -9,7 +9,7 @@ The specification is in `doc/`: the plan with floorplan and clocking (`doc/plan.
 
 ![The macro routed (release 1.0.1, make signoff of 2b452c5): eight tiles in a row, the SRAMs and stream feeders in the top strip, the clock trunk, sync and DAC registers in the south strip](doc/images/txdfe_routed.png)
 
-**Status.** The RTL of the top has changed since release 1.0.1, to mend a defect of the reset block (Flagstone-TXDFE design review, section Defect of release 1.0 in the core reset state): the AHB slave took the core reset state straight from the second stage of its synchronizer, which the core reset clears asynchronously, and 37 register bits of the slave sampled it, so a core reset asserted near an `ahb_hclk` edge could hang the bus or end an unexecuted access with OKAY. The fabric side now takes it from one register without a clear behind the synchronizer (`rtl/txdfe_reset.sv`), and the interface states the edges at which the fabric side sees a core reset. Two new checks run in CI and fail on the reset block as it was (`make reset-fanout`, a structural check on the flattened RTL, and `make reset-edges`, a simulation of those edges); the bench, coverage, mutants and the reset simulation pass on the changed RTL, and CI passed 23 of 23 on a clean clone of 114f8a1. The layout of the changed RTL (release 1.0.2) is not yet signed off: `make signoff` of 114f8a1 from an empty build folder rebuilt the tile (SIGNOFF PASS, 28 checks, every figure equal to release 1.0.1's) and took the top through route (2,349 s) and the ECO repair with its first detailed route (3,393 s, 3 markers), and its routing on from there still held one M3 short between a clock leaf net and the supply at pass 49 of 64 when the run was stopped; the stage fails on any marker left (`runs/reset_state.rst`). The figures in the tables below are those of releases 1.0.1 and 1.0, whose RTL differs from the present one in the reset block alone.
+**Status.** The RTL of the top has changed since release 1.0.1, to mend a defect of the reset block (Flagstone-TXDFE design review, section Defect of release 1.0 in the core reset state): the AHB slave took the core reset state straight from the second stage of its synchronizer, which the core reset clears asynchronously, and 37 register bits of the slave sampled it, so a core reset asserted near an `ahb_hclk` edge could hang the bus or end an unexecuted access with OKAY. The fabric side now takes it from one register without a clear behind the synchronizer (`rtl/txdfe_reset.sv`), and the interface states the edges at which the fabric side sees a core reset. Two new checks run in CI and fail on the reset block as it was (`make reset-fanout`, a structural check on the flattened RTL, and `make reset-edges`, a simulation of those edges); the bench, coverage, mutants and the reset simulation pass on the changed RTL, and CI passed 23 of 23 on a clean clone of 114f8a1. The layout of the changed RTL (release 1.0.2) is not yet signed off: `make signoff` on the stage inputs of 114f8a1 from an empty build folder rebuilt the tile (SIGNOFF PASS, 28 checks, every figure equal to release 1.0.1's) and took the top through route (2,349 s) and the ECO repair with its first detailed route (3,393 s, 3 markers), and its routing on from there still held one M3 short between a clock leaf net and the supply, in a spot where 19 of the stage's hold buffers crowd the via stacks of an M7 supply stripe, at pass 49 of 64 (38 minutes into that pass) when the run was stopped; the stage fails on any marker left (`runs/reset_state.rst`). The figures in the tables below are those of releases 1.0.1 and 1.0, whose RTL differs from the present one in the reset block alone.
 
 Release 1.0.1 (RTL of release 1.0) is the layout that `make signoff` of commit 2b452c5 builds from an empty build folder: both levels give SIGNOFF PASS (tile 28 checks passed, top 30, the record check included), and every own check passes but the plan's split of the clock insertion (a row of `signoff/pending`). Its build differs from release 1.0's in three ways (`runs/rebuild_repeat.rst`): `optimize_mirroring`, whose result depended on addresses in memory, is left out, so that a rebuild repeats; the top's ECO stage balances the register trees again on the extracted wires (`flow/txdfe/clock_balance.tcl`), which took the skew over both levels to 55.8 ps at SS (94.0 ps in 1.0); and the stage runs in two parts, the repair with a first detailed route (`eco_route`) and the routing on from that database with every wire kept (`eco`), which fails on any marker left. That build's every database of both levels, its views and its figures equal, byte for byte (the GDS as layouts), those of an earlier build of the same stage inputs from an empty build folder on this machine; a second `make signoff` of 2b452c5, started beside it, was stopped by the kernel's out-of-memory killer in the top's route stage and was not run again. The top's setup slack is +4.9 ps at SS against +44.6 ps in 1.0; the record figures were written again from this layout (`runs/signoff.csv`, 2b452c5). `signoff run --release` at 2b452c5 on that build gives SIGNOFF PASS at both levels (tile 28 checks passed, top 30).
 Release 1.1, the sync alignment of the abutted pair, is in progress: its specification, RTL patch, model, bench and two-macro simulation are done and run in CI, and its patch is shaped as a hand-made ECO (`eco/sync_align/handpatch.py`: 37 logic cells, 25 flip-flops and 33 rewires, proved equal to the patched synthesis at all 6,924 endpoints). The ECO stage ran on the 1.0.1 layout and was signed off once: SIGNOFF FAIL, with 26 checks passed (equivalence, frozen classes, drc, lvs, routing among them) and slack (hold -8.7 ps at FF), clock slew (61.9 ps at TT), signal slew (541.7 ps at SS on the new registers' scan enables), the goal on rerouted nets (348 against 220) and the record failed (`runs/eco_sync_align.rst`). After changes for the first three (commit 0f40f48), its second sign-off passes clock slew and fails on hold (-1.3 ps at FF at a new register's scan input), signal slew (3 pins, 381.2 ps at SS, on a 1.0 flip-flop's scan net), the goals (124 cells added against 110, 351 nets rerouted against 220) and the record; the multiplexers are next to move ahead of the 1.0 repeater trees. Its own checks, hand-off and `make signoff` of 1.1 are open.
