@@ -165,6 +165,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx12_ASAP7_75t_L -b
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# leaf buffers more than 40 um from their flip-flops move to them (flow/txdfe/clock_split.tcl), before the
+# balance below and the hold repair, which then time them where they stand
+source $::env(TXDFE_ROOT)/flow/txdfe/clock_split.tcl
+move_far_leaves $block 40.0
+
 # SRAM clock pins
 # each SRAM gets a buffer of its own beside its clock pin, driven from the net ahead of the nearest leaf buffer of
 # its own tap's tree, so it sits at the level of the flip-flops without loading their leaf net with its pin
@@ -327,7 +332,6 @@ for {set round 0} {$round < 6} {incr round} {
 # clock leaf nets spanning more than 60 um get a second buffer (flow/txdfe/clock_split.tcl), here on placement
 # parasitics: in the ECO stage, on extracted wires, the split took the parent nets' extracted parasitics away
 # and hold repair then ran into its buffer limit (RSZ-0060 after 1,907 buffers)
-source $::env(TXDFE_ROOT)/flow/txdfe/clock_split.tcl
 split_clock_leaves $block 60.0
 
 # the placed tree keeps its cells through every later repair, which would otherwise take out the delay chains to
