@@ -1,19 +1,19 @@
 name,figure,value
 txdfe,bench_latency_cycles,14
 txdfe,bench_samples_per_cycle,8
-txdfe,cell_area_um2,2547.45
+txdfe,cell_area_um2,2574.73
 txdfe,core_area_um2,93035.7
 txdfe,die_area_um2,94564.5
-txdfe,excepted_endpoints,403
+txdfe,excepted_endpoints,361
 txdfe,exceptions,17
-txdfe,hold_slack_ns,0.008363
-txdfe,max_delays_ns,12.4892
+txdfe,hold_slack_ns,0.006914
+txdfe,max_delays_ns,12.5181
 txdfe,period_ns,1.111
-txdfe,power_mw,79.0548
-txdfe,setup_slack_ns,0.004855
-txdfe,synth_cells,8148
-txdfe,timed_endpoints,13459
-txdfe,wire_length_um,300481
+txdfe,power_mw,79.1461
+txdfe,setup_slack_ns,0.046127
+txdfe,synth_cells,8037
+txdfe,timed_endpoints,13463
+txdfe,wire_length_um,302205
 txdfe_tile,bench_latency_cycles,14
 txdfe_tile,bench_samples_per_cycle,8
 txdfe_tile,cell_area_um2,4050.13
