@@ -21,7 +21,7 @@ First review
      - The control and status registers were on the fabric clock. Firmware changes the capture chain from 3 to 4 and arms in one write, and a core edge inside the fabric edge's window sees chain 7 or 0 with arm set. A one-cycle underflow pulse is seen by the fabric clock only about one time in three.
      - serious
      - Every access crosses to the core domain through one request and acknowledge handshake. All control and status registers live in the core domain, and the fabric side keeps only the handshake and the synchronized reset state.
-     - ``test=capture``, ``test=fifo``; sign-off's crossing check of the top passes with no unlisted crossing (``make signoff`` and ``signoff run --release``, commit e1129b8, as at 294e144)
+     - ``test=capture``, ``test=fifo``; sign-off's crossing check of the top passes with no unlisted crossing, ``u_reset.core_ready`` in the routed netlist (``make signoff`` of commit da78e98 from an empty build folder, and ``signoff run --release`` on that layout)
    * - R2
      - Start level 2, beat A accepted at edge 0, TVALID low for 20 cycles, beat B accepted at edge 21. A is popped at edge 23 and its code leaves 33 cycles after acceptance. A beat at the end of a short burst could be stranded, and an underflow could not be told from the end of a burst.
      - serious
@@ -51,12 +51,12 @@ First review
      - The plan gave a stage about 1.0 ns and the modulator loop 0.6 ns. A stage with scan flip-flops has (1,111 - 33 - 33) / 1.05 - 108 = 887 ps, and the loop chained from x1 RVT cells at SS takes 223 + 174 + 230 + 227 + 172 = 1,027 ps.
      - serious
      - The stage budget is 0.88 ns, and 0.8 ns between the levels. The loop is built from LVT and SLVT cells (0.75 ns chained in LVT), with only the newest error term inside it and its structure set in the RTL.
-     - tile placement run (loop slack +202 ps at SS, commit 661a95f); sign-off's slack check of the routed tile passes with +155.1 ps of setup at SS (``make signoff`` and ``signoff run --release``, commit e1129b8, as at 294e144)
+     - tile placement run (loop slack +202 ps at SS, commit 661a95f); sign-off's slack check of the routed tile passes with +161.3 ps of setup at SS (``make signoff`` of commit da78e98 from an empty build folder, and ``signoff run --release`` on that layout)
    * - R8
      - With RVT cells, 444 um from the south-west pin to a tile's clock pin takes 270 to 290 ps, and a tile tree for about 3,100 flip-flops behind 128 clock gates about 300 ps, so with the 5% derate the insertion reaches 600 to 620 ps against 600.
      - serious
      - Flip-flops and clock buffers are LVT at both levels. The insertion is split 300 ps outside the tile, 250 ps inside and 50 ps spare.
-     - ``make clock-insertion``, flat across both levels, in ``make signoff`` at commit e1129b8 on the top built by the flow of commit 6179b9b: 522.0 ps at SS at the latest flip-flop and 94.0 ps of skew (359.2 ps and 80.6 ps at FF), within the 600 ps and 100 ps limits; the tiles' clock pins stand at about 260 ps at SS (259 to 267 ps on the top of commit c92d7be), inside the 300 ps outside the tile, but the top's own flip-flops, balanced to the tiles', reach 522.0 ps and miss the split's 300 ps (``signoff/pending``)
+     - ``make clock-insertion``, flat across both levels, in ``make signoff`` of commit da78e98 from an empty build folder: 568.7 ps at SS at the latest flip-flop and 82.5 ps of skew (393.7 ps and 77.8 ps at FF), within the 600 ps and 100 ps limits; the tiles' clock pins stand at 315 to 321 ps at SS, past the 300 ps outside the tile, because the ECO stage's balance puts delay buffers ahead of them to meet the top's later taps, and the top's own flip-flops, balanced to the tiles', reach 568.7 ps and miss the split's 300 ps (``signoff/pending``)
    * - R9
      - The tile was sized from its synthesized area at 58%. 26,000 cells at 0.105 um2 give 2,730 um2 and a 4,700 um2 outline, and the scan swap of about 3,100 flip-flops (0.29 to 0.36 um2) and the taps fill it to about 64% before clock tree and repair. The width sum was also wrong (8 x 48 + 7 x 12 = 468 um, not 450).
      - serious
@@ -66,7 +66,7 @@ First review
      - The sync bus was given 500 ps on each side with its registers at the west pins. The budget is 1,111 - 610 - 33 = 468 ps, and a register at x = 5 um driving the east pin at 468 um takes 394 to 418 ps with derate on M6 and about 500 ps on M4.
      - minor
      - The 24 sync registers sit at mid-width, so each side carries the bus about 240 um.
-     - sign-off's slack check of the routed top passes in ``func`` at SS, TT and FF with the sync bus budgets of the SDC (``make signoff`` and ``signoff run --release``, commit e1129b8, as at 294e144)
+     - sign-off's slack check of the routed top passes in ``func`` at SS, TT and FF with the sync bus budgets of the SDC (``make signoff`` of commit da78e98 from an empty build folder, and ``signoff run --release`` on that layout)
 
 Second review
 -------------
@@ -96,7 +96,7 @@ The second review covered the plan and Flagstone-TXDFE interface as changed by t
      - The top's static drop analysis had no current for the tiles, so the drop it reports leaves out most of the macro's power.
      - serious
      - The top's drop analysis applies each tile's power from the sustained workload at the tile's supply pins. Sign-off does this for a hardened block by default, with the power of the block's own run (2.985 mW a tile).
-     - sign-off's ir check of the top (its power check states that each tile counts with its own run's power, and the vias onto each tile's supply pins carry 9.4 to 13.6 mA, commit 294e144; at commit e1129b8 the power check states it again, with 2.985 mW a tile); ``make ir-total`` fails if that statement is missing
+     - sign-off's ir check of the top (its power check states that each tile counts with its own run's power, and the vias onto each tile's supply pins carry 9.4 to 13.6 mA, commit 294e144; in ``make signoff`` of commit da78e98 the power check states it again, with 2.972 mW a tile); ``make ir-total`` fails if that statement is missing
    * - S4
      - A capture memory read meets a capture triggered by the strobe on the same single-port SRAM.
      - serious

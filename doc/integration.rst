@@ -485,15 +485,15 @@ It counts from the bumps, and any drop in the package and bumps comes on top of 
    * - Item
      - Figure
    * - macro power, sustained workload
-     - 79.1 mW at TT in sign-off's power check of the top built by the flow of commit 6179b9b, with each tile at its own run's 2.985 mW and each SRAM at 4 mW (an estimate)
+     - 79.15 mW at TT in sign-off's power check of release 1.0.2 (``make signoff`` of commit da78e98), with each tile at its own run's 2.972 mW and each SRAM at 4 mW (an estimate)
    * - static drop, top level, west instance, VDD and VSS
-     - 1.879% and 1.449% (top sign-off, 6179b9b, an estimate)
+     - 1.924% at ``clock_sram_6`` and 1.457% at SRAM 0 (top sign-off, da78e98, an estimate)
    * - static drop, top level, east instance, VDD and VSS
-     - 1.986% at SRAM 7 and 1.048% at ``clock_sram_5`` (``make ir-east``, sign-off's ir check with the east instance's bumps, 6179b9b, an estimate)
+     - 1.990% at SRAM 7 and 1.066% at ``clock_sram_5`` (``make ir-east``, sign-off's ir check with the east instance's bumps, da78e98, an estimate)
    * - static drop, tile, VDD and VSS
-     - 0.201% and 0.189% (tile sign-off, commits 7d45eaa and 6179b9b)
+     - 0.168% and 0.240% (tile sign-off, da78e98)
    * - static drop, both levels, VDD and VSS
-     - 2.080% and 1.638% for the west instance (``make ir-total``, 6179b9b), 2.187% and 1.237% for the east instance with the tile's figures added (6179b9b), estimates
+     - 2.092% and 1.697% for the west instance (``make ir-total``, da78e98), 2.158% and 1.306% for the east instance with the tile's figures added (da78e98), estimates
 
 The top strip, north of y = 130.68 um, lies beyond the last row of ``VDD`` bumps and draws its current from the south.
 The power and drop figures rest on the typical-only view of the SRAMs and are estimates.
@@ -556,7 +556,7 @@ A later edge at the east instance's ``core_clk`` adds to the setup slack of that
 The chip must keep the arrival of the edge at the east instance's ``core_clk`` pin, against that at the west instance's, inside the window below at each corner, including the skew and on-chip variation of the chip's clock distribution.
 The window is found by timing the pair with the late and early Liberty models of the macro, the functional clock and uncertainties and 5% on-chip variation.
 
-``make pair-timing`` gives the window at SS, TT and FF; on the models of the top built by the flow of commit 6179b9b it reads, with both clock pins on the same edge:
+``make pair-timing`` gives the window at SS, TT and FF; on the models of release 1.0.2 (``make signoff`` of commit da78e98) it reads, with both clock pins on the same edge:
 
 .. list-table::
    :header-rows: 1
@@ -567,19 +567,19 @@ The window is found by timing the pair with the late and early Liberty models of
      - Hold slack at zero skew (ps)
      - Window for the east ``core_clk`` (ps)
    * - SS
-     - 528.7 (``sync_in[23]``)
-     - 528.2 (``sync_in[14]``)
-     - 528.7 before to 528.2 after
+     - 546.7 (``sync_in[23]``)
+     - 559.3 (``sync_in[2]``)
+     - 546.7 before to 559.3 after
    * - TT
      - 681.6 (``sync_in[23]``)
-     - 400.5 (``sync_in[14]``)
-     - 681.6 before to 400.5 after
+     - 407.6 (``sync_in[2]``)
+     - 681.6 before to 407.6 after
    * - FF
-     - 772.1 (``sync_in[23]``)
-     - 330.8 (``sync_in[14]``)
-     - 772.1 before to 330.8 after
+     - 764.5 (``sync_in[23]``)
+     - 325.6 (``sync_in[2]``)
+     - 764.5 before to 325.6 after
 
-Over all three corners the east instance's ``core_clk`` may therefore see the edge from 528.7 ps before to 330.8 ps after the west instance's.
+Over all three corners the east instance's ``core_clk`` may therefore see the edge from 546.7 ps before to 325.6 ps after the west instance's.
 The same timing with the east pin 1,000 ps late reads negative hold slack, and ``make pair-timing`` fails unless it does.
 
 Hand-off views
@@ -619,7 +619,7 @@ The chip's timing must read the late model for maximum and the early model for m
 The models were written without the driving cell and load of the macro's SDC, and the drivers and loads of the chip apply.
 Each model must agree with the port timing of the routed macro within 10 ps at its corner.
 
-On the top built by the flow of commit 6179b9b the models agree within 0.34 ps at SS and 0.33 ps at TT and FF, and the tile's views within 0.29 ps (``make liberty-check`` in ``make signoff`` at release 1.0, commit e1129b8, as in the build's own run and on the top routed by the flow of commit cefb950).
+On the layout of release 1.0.2 the models agree within 0.33 ps at SS, TT and FF, and the tile's views within 0.37 ps (``make liberty-check`` in ``make signoff`` of commit da78e98 from an empty build folder).
 
 The platform has one set of extraction rules, so SS, TT and FF of each level share one extraction, and the three SPEF files of a level differ only in name.
 The LEF carries no antenna values, and the antenna check of the chip sees no gate or diffusion area at the macro pins.
@@ -629,9 +629,10 @@ The capture SRAMs have a typical-only Liberty view, which timing derates by 10% 
 Open items
 ----------
 
-Release 1.0 is commit e1129b8, on the layout that the flow of commit 6179b9b built.
-At that commit ``make signoff`` from a clean checkout gives SIGNOFF PASS for the tile and the top, and ``signoff run --release`` gives SIGNOFF PASS at both levels (tile 28, top 30 checks passed; hold +4.6 ps at FF); the views and figures in this manual come from that layout unless a figure names another commit.
+Release 1.0.2 is the layout that ``make signoff`` of commit da78e98 builds from an empty build folder; its views and the figures in this manual come from that layout unless a figure names another commit.
+Sign-off gives SIGNOFF PASS at both levels with the record of that layout, and ``signoff run --release`` gives SIGNOFF PASS at both levels (tile 28, top 30 checks passed; setup +46.1 ps at SS, hold +6.9 ps at FF).
+Releases 1.0 and 1.0.1 have the defect of the core reset state that release 1.0.2 mends, and should not be taken in.
 Two items are open.
-The plan's split of the clock insertion between the levels: the top's flip-flops reach 522.0 ps at SS against the plan's 300 ps, and the top's own skew is 79.1 ps at SS and 80.6 ps at FF against 50 ps, while the specification's 600 ps and 100 ps hold.
-The pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers, all on those pins); the chip's own drc with the SRAMs' layout decides them.
+The plan's split of the clock insertion between the levels: the top's flip-flops reach 568.7 ps at SS against the plan's 300 ps, and the top's own skew is 63.8 ps at SS and 77.8 ps at FF against 50 ps, while the specification's 600 ps and 100 ps hold.
+The pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers, all on those pins, on the views of release 1.0; ``make pair-drc`` was not run on the views of release 1.0.2); the chip's own drc with the SRAMs' layout decides them.
 The README lists each open item with its figure and cause.

@@ -79,9 +79,59 @@ Own checks of aacf962's layout, in the same ``make signoff`` (stopped before the
 The routed netlists of the layouts of 2d4187d and aacf962 are equal (``write_verilog`` of both ``eco.odb``, compared byte for byte), since the two leaves moved after the hold repair; the scan and reset simulations hold for both.
 Commit 7ceb1ba takes the leaf move out again, so the flow is that of 2d4187d.
 
+Fourth change: far leaves moved in the tree stage (da78e98)
+-----------------------------------------------------------
+
+Commit da78e98 moves a clock leaf buffer that stands more than 40 um from its flip-flops in the tree stage, right after the tree is built and before the stage's balance and hold repair (``move_far_leaves`` in ``flow/txdfe/clock_split.tcl``).
+The buffer goes to the centre of its flip-flops and takes its input from the nearest of its driver and the driver's siblings, so it keeps its depth below the gate, and the long wire is gone rather than moved to its input.
+In the tree of ``u_capture_tree.g_pair[0].node_clk`` the builder had hung ``clkbuf_3_1_0`` and ``clkbuf_3_3_0`` at x = 172 um under the west node at 156 um, while their 5 flip-flops each stand at x = 226 to 229 um; both now stand beside them below the east node at 217 um.
+No other leaf stood more than 29 um from its flip-flops.
+The tree stage's report: the latest top flip-flop at SS from 543.5 to 535.9 ps, the mean unchanged (500.1 ps), hold after the stage +9.6 ps; the tree stage ran in 47 s in the main checkout's build folder, and its database was then equal to that of the empty-folder build below.
+
+``make signoff`` of da78e98 from an empty build folder
+------------------------------------------------------
+
+Run in a clean clone under ``/work`` with ``build`` linked to an empty folder under ``/var/cache``, from 07:18 to 09:42 (8,630 s); the top's stages up to route ran twice at once for about 45 minutes (the second in the main checkout's build, stopped in ``eco_route``), and the sign-off runs with ``--record`` ran beside the own checks.
+
+- Tile: synthesis 82 s, tree 82 s, route 612 s, views 78 s and 54 s; every database equal byte for byte to that of release 1.0.1's build; ``signoff run -j 12 signoff/txdfe_tile.toml``: SIGNOFF PASS, 28 passed (lock and record included), setup +161.29 ps, hold +4.222 ps, 2.9722 mW.
+- Top stages:
+
+=============  ========  ===========================================================================================
+Stage          Time, s   Result
+=============  ========  ===========================================================================================
+synth          81        8,037 cells
+pdn, place     67, 43
+repair, cts    24, 68    the two leaf buffers moved; the database equal to that of the main checkout's run
+route          1,362     global routes: setup +5.2 ps at SS, hold -86.6 ps at FF; detailed route 5,388, 820, 518, 15, 1, 1 and 0 violations
+eco_route      2,397     first extraction setup +24.8 ps, hold -49.9 ps; clock balance 13 delay buffers added and 3 removed; 2,560 hold buffers; 2,631 new or resized cells legalized; 14,866 nets routed again, 6,799 violations at pass 0, 3 from pass 13, 2 shorts on M2 from pass 21 to pass 29 (signal nets at (142.3, 131.5) and (143.3, 132.0) um in the feeder rows)
+eco            927       routing on from the routed database: 39 violations at pass 0 (37 spacing misses on M1 and M2 and the 2 shorts), 2 at pass 3, 0 at pass 9; on extracted wires setup +46.1 ps, hold +8.8 ps
+fill, gds      8, 16
+=============  ========  ===========================================================================================
+
+- Top, ``signoff run -j 12 signoff/txdfe.toml``: SIGNOFF FAIL, 29 passed; only the record failed (``excepted_endpoints`` 361 against 403, and ``setup_slack_ns`` 0.046127 against 0.004855, outside 2% of the period).
+  Clock slew 59.045 ps at TT against 60 (``u_dac_output.dac_code[37]``, 0 of 2,686 pins over); setup +46.1 ps at SS (``u_feeder.read_pointer[0]`` to ``u_feeder.g_chain[7].read_data[25]``), hold +6.9 ps at FF (``s_axis_tdata[237]`` to ``u_feeder.beat_data[237]``), output hold +33.6 ps at FF; drop 1.924% on VDD (``clock_sram_6``) and 1.457% on VSS against 2%; 79.146 mW; drc 3 of 3, lvs, routing (0 violations, 0 shorts, 0 of 19,853 nets open), crossings 7 of 7, mutants 2 of 2 (the known survivor 15).
+- Own checks: ``make flat-timing`` passes in all four sessions (``func`` setup +46.1 ps at SS, hold +7.5 ps at FF; ``shift`` setup +679.7 ps, hold +9.6 ps; between the levels setup +206.2 ps, hold +7.5 ps); ``make clock-insertion`` 568.7 ps and 82.5 ps of skew at SS, 393.7 ps and 77.8 ps at FF (the specification's 600 and 100 ps hold; the plan's top split, 300 ps and 50 ps, fails as in every release); ``make liberty-check`` tile 0.37, 0.36 and 0.37 ps, macro 0.33 ps at SS, TT and FF; ``make ir-total`` 2.092% and 1.697%; ``make level-figures`` tile 57.3% and 13.1% SLVT, top 7.4% SLVT of 18,365 cells, channels 5.994 um with no cells; ``make scan-sim-tile scan-sim-top`` 2 of 2 and 17 of 17 chains (80 flip-flops in the fabric chain); ``make reset-sim`` 416 core edges, 2,897 output checks, 0 failed.
+- Hand-off: ``make handoff handoff-check`` passes (and fails on its bad pin file); ``make pair-timing`` passes at SS, TT and FF, and fails on its 1,000 ps skew: the east instance's ``core_clk`` may come from 546.7 ps before to 325.6 ps after the west one's.
+- ``make signoff`` ended with status 1, from the record and the plan's clock split.
+
+Record: ``signoff run -j 8 signoff/txdfe.toml --record`` and ``signoff run -j 3 signoff/txdfe_tile.toml --record`` on that build, each with its own ``--out``, from 09:15 to 09:42: SIGNOFF PASS at both levels (top 29 passed, tile 27, record not applicable while it is written); ``runs/signoff.csv`` committed as 1b48b11 (the tile's rows unchanged).
+
+``make signoff`` of 1b48b11 on that build, from 09:43 (2,987 s), with every stage's stamp kept, so that only the sign-off runs, the own checks, the hand-off and the pair timing ran again:
+
+- ``signoff run -j 12 signoff/txdfe_tile.toml``: SIGNOFF PASS, 28 passed; ``signoff run -j 12 signoff/txdfe.toml``: SIGNOFF PASS, 30 passed, the record check included (17 of 17 items).
+- Every own-check figure (52 ``FIGURE`` lines) equal to the first run's; ``make signoff`` ended with status 1 from the plan's clock split alone (``make clock-insertion``: top insertion and top skew at SS and FF, the row of ``signoff/pending``).
+
+``signoff run --release`` at 1b48b11 on the same build, each with its own ``--out``: the tile (``-j 3``, from 09:46) SIGNOFF PASS, 28 passed; the top (``-j 8``, 10:10 to 10:37) SIGNOFF PASS, 30 passed, with the figures above.
+
+``make ir-east`` at 1b48b11 on the same build (337 s): the east instance under the same bump grid 1.990% on VDD at SRAM 7 and 1.066% on VSS at ``clock_sram_5`` (estimates), 2.158% and 1.306% with the tile's figures added.
+
+``make pair-drc`` (about 2.5 h at release 1.0) was not run on the views of this layout.
+
+So release 1.0.2 is the layout of ``make signoff`` of da78e98 from an empty build folder, signed off at both levels with its record and with ``--release``.
+
 Open
 ----
 
-- The capture tree's two long leaf wires (63.1 ps of clock slew at TT on 5 flip-flops with the flow of 2d4187d): moving their buffers beside the registers trades the slew for 94 ps of skew inside the pair. The tree stage (``flow/txdfe/cts.tcl``, which already splits leaves that span over 60 um with ``flow/txdfe/clock_split.tcl``) is where the next change belongs, ahead of the tree stage's hold repair.
-- Then ``make signoff`` from an empty build folder to the end, sign-off of both levels with ``--record`` and ``--release``, the own checks, the hand-off views and the pair's timing.
-- The build folder holds aacf962's layout; the layout picture in the README is of it.
+- The plan's split of the clock insertion (``signoff/pending``), and the pair's drc (the 'tool:' row), as listed in the README.
+- The repeat of this layout from a second empty build folder: a second build gave equal databases up to route and was stopped in the ECO stage.
+- ``flow/txdfe/clock_split.tcl`` walks a clock net's driver and sinks twice, in ``split_clock_leaves`` and ``move_far_leaves`` (eight lines of the same shape); joining them changes the tree stage's input and so the layout's build, and was left for a later change.

@@ -319,3 +319,23 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0
      - 94,565 die
+   * - layout_1_0_2, far leaves moved in the tree stage (``make signoff`` from an empty build folder)
+     - da78e98
+     - both
+     - tile SIGNOFF PASS (28 passed); top routed clean (ECO first route 2 shorts, routing on 0 at pass 9), SIGNOFF FAIL, 29 passed: record alone; clock slew 59.0 ps at TT; own checks pass but the plan's clock split; hand-off and pair timing pass
+     - +46.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 94,565 die
+   * - layout_1_0_2, record (``--record`` at both levels)
+     - da78e98 (written as 1b48b11)
+     - both
+     - SIGNOFF PASS at both levels (tile 27 passed, top 29, record not applicable while written)
+     - +46.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 94,565 die
