@@ -172,7 +172,7 @@ The cases below were worked by hand from the RTL.
      - serious
      - The fabric side takes the core reset state from one register without a clear behind the synchronizer, and every register of the slave acts on that one sample.
        The fabric side then sees a core reset from the second ``ahb_hclk`` edge after the assertion to the third after the release (interface, ERROR responses).
-     - ``make reset-fanout`` (fails on the release 1.0 block: 37 bits); ``make reset-edges`` (the interface's edges; fails on the release 1.0 block); both in CI
+     - ``make reset-fanout`` (fails on the release 1.0 block: 37 bits); ``make reset-edges`` (the interface's edges; fails on the release 1.0 block); both in CI; on the layout, sign-off's crossing check of the routed top of release 1.0.2 (``make signoff`` of commit da78e98 and ``signoff run --release``), with ``u_reset.core_ready`` in its netlist, and the scan shift and four-state reset simulation of that netlist
    * - R2
      - The request rises while the state and ``ahb_hresp`` take ERROR: the access ends with ERROR, but the request stays high, and the core end, which leaves its reset expecting a low request, answers no later access.
      - serious

@@ -52,8 +52,7 @@ Pass 49 ran for 38 minutes to reach 90%, with 15 passes still to come, so the st
 
 A trial on a copy of the ``eco_route`` database destroyed the wires of the two signal and clock nets at the markers and started the router again: it held 60 violations 11 minutes into its pass 0 and was stopped to give its cores back to the stage; it decided nothing.
 
-Open
-----
+What followed
+-------------
 
-- The top's ECO stage at 114f8a1, and with it the top's sign-off, own checks, hand-off and the record of release 1.0.2.
-- The mends that followed, and their runs, are in ``runs/layout_1_0_2.rst``.
+The mends of the short and of the capture tree's clock slew, and release 1.0.2 built from an empty build folder and signed off at both levels, are in ``runs/layout_1_0_2.rst``.

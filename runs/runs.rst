@@ -339,3 +339,23 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0
      - 94,565 die
+   * - layout_1_0_2, ``make signoff`` with every stage's stamp kept
+     - 1b48b11
+     - both
+     - SIGNOFF PASS at both levels (tile 28 passed, top 30, the record included); every own-check figure equal to da78e98's run; status 1 from the plan's clock split alone
+     - +46.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 94,565 die
+   * - layout_1_0_2, ``--release`` at both levels
+     - 1b48b11
+     - both
+     - SIGNOFF PASS at both levels (tile 28 passed, top 30)
+     - +46.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 94,565 die

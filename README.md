@@ -56,7 +56,7 @@ Closed for release 1.0.2 (commits 9ed1fc6 to the present):
 Open:
 - the plan's split of the clock budget (`signoff/pending`): the top's flip-flops reach 568.7 ps at SS against 300 ps and the tiles' clock pins 315 to 321 ps, because the top's trees are balanced to the tiles' flip-flops and the ECO stage's balance puts delay ahead of the tiles' pins to meet the top's later taps; the top's own skew is 63.8 ps at SS and 77.8 ps at FF against 50 ps, most of it in the gate tap 2's capture memory gates (506.7 to 568.7 ps at SS); the specification's 600 ps and 100 ps hold;
 - the pair's drc (the 'tool:' row of `signoff/pending`): at release 1.0 all 5,501 M4.W.3 markers lay on the capture SRAMs' abstract pins (`make pair-abstract`), and a retry with sign-off 1.6d at release 1.0.1 found the same rule; `make pair-drc` (about 2.5 h) was not run on the views of release 1.0.2;
-- margins that are thin: clock slew 59.0 ps at TT against 60 at `u_dac_output.dac_code[37]` on the south tap 1, and the top's hold +6.9 ps at FF from `s_axis_tdata[237]`; both pass;
+- margins that are thin: clock slew 59.0 ps at TT against 60 at `u_dac_output.dac_code[37]` in the south strip, and the top's hold +6.9 ps at FF from `s_axis_tdata[237]`; both pass;
 - release 1.0.2 was built once from an empty build folder; a second build beside it, whose synthesis to placement came from an earlier empty-folder build of the same stage inputs and which ran the tree stage and route again, gave databases equal byte for byte up to route and was stopped in the ECO stage, so that the later stages' repeat rests on release 1.0.1's (`runs/earlier_releases.md`);
 - the top's surviving mutant (the reset value of the broadcast swap register's bit 0, which no input can tell apart) and the unscanned synchronizer stages (ASAP7 has no scan flip-flop with an asynchronous clear), as at release 1.0 (`runs/earlier_releases.md`);
 - release 1.1, the sync alignment of the abutted pair: its specification, RTL patch, model, bench and two-macro simulation are done, and its hand-made ECO (`eco/sync_align/`) was signed off twice on the release 1.0.1 layout and failed on hold, signal slew, its goals and the record (`runs/eco_sync_align.rst`). Its files are outside the build and CI, because its ECO patches the release 1.0.1 layout; the Makefile includes `eco/sync_align/sync_align.mk` and CI runs its checks at commit 076925f. It must start again from the release 1.0.2 layout.
