@@ -509,7 +509,7 @@ The chip drives only the ``sync_in`` pins of the west instance, on the M6 tracks
 Every other pin of each instance is connected by the chip separately.
 
 The LEF closes M1 to M8 over the whole macro and M9 over its supply straps, and the chip can route over either instance only in the M9 lanes between the strap pairs.
-The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``); at release 1.0 (commit e1129b8, on the views of the top built by the flow of commit 6179b9b) it leaves drc open with 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum) in 386 of the pair's 1,926 windows and no other rule, as on the views of commit c92d7be.
+The design rules of the pair are checked by sign-off's drc on two copies of the hand-off GDS abutted as above (``make pair-drc``); on the views of release 1.0.2 (``make pair-drc`` at commit 1b48b11 on the layout of da78e98) it leaves drc open with 5,501 markers of rule M4.W.3 (an M4 vertical width that is an even multiple of the minimum) in the 386 windows it reads of the pair's 1,926 and no other rule, as at release 1.0.
 All 5,501 lie on the capture SRAMs' M4 supply pins (96 nm tall), where the macro grid's vias land (``make pair-abstract``, which fails on a marker anywhere else).
 The SRAMs have no layout in the kit and are empty cells in the hand-off GDS; sign-off of the macro takes them as black boxes drawn as their LEF pins and leaves markers among those pins to the abstract, but in the pair they sit inside the macro's GDS and are judged.
 The chip's own drc, with the SRAMs' real layout merged, decides these shapes; the rest of the pair's drawn windows are free of markers beyond those that stock blocks also show.
@@ -634,5 +634,5 @@ Sign-off gives SIGNOFF PASS at both levels with the record of that layout, and `
 Releases 1.0 and 1.0.1 have the defect of the core reset state that release 1.0.2 mends, and should not be taken in.
 Two items are open.
 The plan's split of the clock insertion between the levels: the top's flip-flops reach 568.7 ps at SS against the plan's 300 ps, and the top's own skew is 63.8 ps at SS and 77.8 ps at FF against 50 ps, while the specification's 600 ps and 100 ps hold.
-The pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers, all on those pins, on the views of release 1.0; ``make pair-drc`` was not run on the views of release 1.0.2); the chip's own drc with the SRAMs' layout decides them.
+The pair's drc judges the capture SRAMs' abstract pins, which sign-off of the macro leaves to the abstract (5,501 M4.W.3 markers, all on those pins, on the views of release 1.0.2); the chip's own drc with the SRAMs' layout decides them.
 The README lists each open item with its figure and cause.

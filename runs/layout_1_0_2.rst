@@ -125,7 +125,7 @@ Record: ``signoff run -j 8 signoff/txdfe.toml --record`` and ``signoff run -j 3 
 
 ``make ir-east`` at 1b48b11 on the same build (337 s): the east instance under the same bump grid 1.990% on VDD at SRAM 7 and 1.066% on VSS at ``clock_sram_5`` (estimates), 2.158% and 1.306% with the tile's figures added.
 
-``make pair-drc`` (about 2.5 h at release 1.0) was not run on the views of this layout.
+``make pair-drc SIGNOFF_CORES=11`` at 1b48b11 on the same build (10:45 to 11:48, drc 3,613 s): SIGNOFF PARTIAL with drc open under its 'tool:' row, 5,501 M4.W.3 markers in the 386 windows read of 1,926 and no other rule, as at release 1.0; ``make pair-abstract`` finds all 5,501 on the capture SRAMs' pins and fails, as it must, on its marker in the tile row.
 
 So release 1.0.2 is the layout of ``make signoff`` of da78e98 from an empty build folder, signed off at both levels with its record and with ``--release``.
 

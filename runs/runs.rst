@@ -359,3 +359,13 @@ Routed figures are sign-off's, with extracted parasitics and propagated clocks, 
      - 0
      - 0
      - 94,565 die
+   * - layout_1_0_2, the pair's drc on the hand-off views
+     - 1b48b11
+     - pair
+     - drc open under its 'tool:' row: 5,501 M4.W.3 markers in 386 of 1,926 windows, all on the capture SRAMs' abstract pins (``make pair-abstract``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,501 (sign-off drc, M4.W.3)
+     - two macros abutted

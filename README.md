@@ -43,7 +43,7 @@ Every figure is from `make signoff` of commit da78e98 from an empty build folder
 | stream beat to DAC code, throughput | 16 cycles, 8 samples a cycle | 14 cycles, 8 | bench in sign-off, da78e98 |
 | power | (recorded) | top 79.15 mW at TT on the workload with the tiles' own runs (estimate), tile 2.972 mW | sign-off of both levels, da78e98 |
 | cells | about 220,000 placed | 246,909 placed: 8 tiles of 28,568 and the top's own 18,365 (8,037 synthesized) | `make level-figures` and sign-off, da78e98 |
-| hand-off views and the abutted pair | built, checked, timed | `make handoff-check` passes (and fails on its bad pin file); across the sync bus the east instance's `core_clk` may come from 546.7 ps before to 325.6 ps after the west one's; the east instance's drop under the same bump grid is 1.990% and 1.066% (`make ir-east`, estimates); the pair's drc is open (below) | `make handoff handoff-check pair-timing`, da78e98; `make ir-east`, 1b48b11 on the same build |
+| hand-off views and the abutted pair | built, checked, timed | `make handoff-check` passes (and fails on its bad pin file); across the sync bus the east instance's `core_clk` may come from 546.7 ps before to 325.6 ps after the west one's; the east instance's drop under the same bump grid is 1.990% and 1.066% (`make ir-east`, estimates); the pair's drc is open with 5,501 M4.W.3 markers, all on the SRAMs' abstract pins (below) | `make handoff handoff-check pair-timing`, da78e98; `make ir-east` and `make pair-drc`, 1b48b11 on the same build |
 | `make signoff` from an empty build folder | runs in one go | 8,630 s (2 h 24 min), with the top's stages up to route run twice at once for 45 min; status 1 from the record, then written, and the plan's clock split; again at 1b48b11 with every stage's stamp kept, 2,987 s, both levels SIGNOFF PASS, status 1 from the plan's clock split alone | da78e98 |
 
 ## What is closed and what is open
@@ -55,7 +55,7 @@ Closed for release 1.0.2 (commits 9ed1fc6 to the present):
 
 Open:
 - the plan's split of the clock budget (`signoff/pending`): the top's flip-flops reach 568.7 ps at SS against 300 ps and the tiles' clock pins 315 to 321 ps, because the top's trees are balanced to the tiles' flip-flops and the ECO stage's balance puts delay ahead of the tiles' pins to meet the top's later taps; the top's own skew is 63.8 ps at SS and 77.8 ps at FF against 50 ps, most of it in the gate tap 2's capture memory gates (506.7 to 568.7 ps at SS); the specification's 600 ps and 100 ps hold;
-- the pair's drc (the 'tool:' row of `signoff/pending`): at release 1.0 all 5,501 M4.W.3 markers lay on the capture SRAMs' abstract pins (`make pair-abstract`), and a retry with sign-off 1.6d at release 1.0.1 found the same rule; `make pair-drc` (about 2.5 h) was not run on the views of release 1.0.2;
+- the pair's drc (the 'tool:' row of `signoff/pending`): on the views of release 1.0.2 (`make pair-drc` at 1b48b11 on the same build, 3,613 s on 11 workers) it is open with 5,501 M4.W.3 markers in the 386 windows read, and `make pair-abstract` finds all of them on the capture SRAMs' abstract pins, where the macro grid's vias land, as at release 1.0; the SRAMs have no layout in the kit, and the chip's own drc with their layout decides these shapes;
 - margins that are thin: clock slew 59.0 ps at TT against 60 at `u_dac_output.dac_code[37]` in the south strip, and the top's hold +6.9 ps at FF from `s_axis_tdata[237]`; both pass;
 - release 1.0.2 was built once from an empty build folder; a second build beside it, whose synthesis to placement came from an earlier empty-folder build of the same stage inputs and which ran the tree stage and route again, gave databases equal byte for byte up to route and was stopped in the ECO stage, so that the later stages' repeat rests on release 1.0.1's (`runs/earlier_releases.md`);
 - the top's surviving mutant (the reset value of the broadcast swap register's bit 0, which no input can tell apart) and the unscanned synchronizer stages (ASAP7 has no scan flip-flop with an asynchronous clear), as at release 1.0 (`runs/earlier_releases.md`);
